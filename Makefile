@@ -44,7 +44,7 @@ SIGNOFF_STEPS = signoff-lane signoff-top scan-shift-lane scan-shift-top fourstat
 signoff-lane: $(LANE_FINAL_RESULTS)/6_final.gds
 	signoff run signoff/gso_lane.toml -j $(THREADS)
 
-signoff-top: $(TOP_RESULTS)/6_final.gds
+signoff-top: $(TOP_FINAL_RESULTS)/6_final.gds
 	signoff run signoff/gso_top.toml -j $(THREADS)
 
 signoff: handoff

@@ -12,9 +12,12 @@ LANE_WORK = $(CURDIR)/build/gso_lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/gso_lane/base
 LANE_LOGS = $(LANE_WORK)/logs/asap7/gso_lane/base
 LANE_CONFIG = flow/gso_lane/config.mk
+# the lane's stages run at a pinned thread count of their own, so that they
+# repeat exactly
+LANE_THREADS = 4
 LANE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' MAKE_TRACKS=$(FLOW_TRACKS)
+  NUM_CORES=$(LANE_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' MAKE_TRACKS=$(FLOW_TRACKS)
 LANE_RTL = $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("designs/gso_lane.json"))["files"] for f in sorted(glob.glob(p))))')
 LANE_PLACED_ODB = $(LANE_WORK)/global_place.odb
 
@@ -29,7 +32,7 @@ TOP_RTL = $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.
 TOP_SYNTH_V = $(TOP_RESULTS)/1_synth.v
 
 .PHONY: lane-synth lane-floorplan lane-place lane-global-place lane-cts lane-global-route lane-route lane-final lane-eco lane-abstract ci-lane-place
-.PHONY: top-synth top-floorplan top-place top-global-place top-cts top-global-route top-route top-final check-floorplan check-floorplan-top
+.PHONY: top-eco top-synth top-floorplan top-place top-global-place top-cts top-global-route top-route top-final check-floorplan check-floorplan-top
 
 # settings of one stage, renewed only when that part of config.mk changes, so
 # that a change restarts the flow from its own stage
@@ -161,13 +164,16 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
 # ECO on the routed lane: the last setup and hold misses are repaired with
 # only new and resized cells moving, their nets routed again
 LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/gso_lane/eco
+# hold inside a block reads some picoseconds worse in flat timing than alone
+# ('signoff help closing'), so the lane keeps a margin of 10 ps
+LANE_ECO_HOLD_MARGIN = 10
 LANE_ECO_LOGS = $(LANE_WORK)/logs/asap7/gso_lane/eco
 
 $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.odb flow/common/eco.tcl constraints/gso_lane.sdc
 	mkdir -p $(@D)
 	cp $(LANE_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 	ECO_SOURCE_DIR=$(LANE_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_lane.sdc \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
 	  $(LANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco >/dev/null
 	grep -h -E "^eco:|worst slack" $(LANE_ECO_LOGS)/6_eco.log
 
@@ -247,8 +253,11 @@ $(TOP_WORK)/grt.odb: $(TOP_WORK)/cts.odb
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 	grep -h -A1 -E "Total|report_(tns|wns|worst_slack)" $(TOP_LOGS)/5_1_grt.log | grep -v "^--"
 
+# the router's result depends on its thread count: the top's detailed route
+# runs at a pinned count of its own
+TOP_ROUTE_THREADS = 11
 $(TOP_WORK)/route.odb: $(TOP_WORK)/grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 	grep -h -E "Total number of violations|viol" $(TOP_LOGS)/5_2_route.log | tail -3
 
@@ -257,6 +266,27 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_WORK)/route.odb
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gds
 	$(TOP_ORFS) do-gds
+
+# ECO on the routed top, as at the lane: setup and hold misses, bare scan
+# ports, and the nets that the detailed route left with a violation
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/gso_top/base
+TOP_FINAL_VARIANT = eco
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/gso_top/$(TOP_FINAL_VARIANT)
+TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/gso_top/$(TOP_FINAL_VARIANT)
+
+$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl constraints/gso_top.sdc
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+	ECO_SOURCE_DIR=$(TOP_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
+	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco >/dev/null
+	grep -h -E "^eco:|worst slack" $(TOP_FINAL_LOGS)/6_eco.log
+
+$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/6_1_fill.odb $(LANE_VIEWS)/gso_lane.gds
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_final.sdc do-6_report do-gds
+
+top-eco: $(TOP_FINAL_RESULTS)/6_final.gds
 
 top-synth: $(TOP_RESULTS)/1_synth.v
 top-floorplan: $(TOP_WORK)/floorplan.odb
@@ -285,22 +315,22 @@ $(HANDOFF)/gso_lane/handoff.stamp: $(LANE_VIEWS)/views.stamp $(LANE_FINAL_RESULT
 	grep -h "^pin order:" $(LANE_FINAL_LOGS)/pin_order.log
 	touch $@
 
-$(HANDOFF)/gso_top/handoff.stamp: $(TOP_RESULTS)/6_final.gds flow/common/abstract.tcl flow/common/pin_order.tcl \
+$(HANDOFF)/gso_top/handoff.stamp: $(TOP_FINAL_RESULTS)/6_final.gds flow/common/abstract.tcl flow/common/pin_order.tcl \
     constraints/gso_top.sdc
 	mkdir -p $(@D)
 	for corner in slow fast typical; do \
 	  ABSTRACT_SOURCE=6_final VIEWS_DIR=$(@D) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
-	    $(TOP_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner >/dev/null || exit 1; \
-	  grep -h "^abstract:" $(TOP_LOGS)/abstract_$$corner.log || exit 1; \
+	  grep -h "^abstract:" $(TOP_FINAL_LOGS)/abstract_$$corner.log || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(@D)/gso_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(@D)/gso_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(@D)/gso_top.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(@D)/gso_top.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(@D)/gso_top.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/gso_top.spef
 	cp constraints/gso_top.sdc $(@D)/gso_top.sdc
-	PIN_ORDER_FILE=$(@D)/gso_top_pins.csv $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/pin_order.tcl \
+	PIN_ORDER_FILE=$(@D)/gso_top_pins.csv $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/pin_order.tcl \
 	  RUN_LOG_NAME_STEM=pin_order >/dev/null
-	grep -h "^pin order:" $(TOP_LOGS)/pin_order.log
+	grep -h "^pin order:" $(TOP_FINAL_LOGS)/pin_order.log
 	touch $@
 
 .PHONY: handoff

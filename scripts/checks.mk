@@ -2,7 +2,7 @@ CHECKS_WORK = $(CURDIR)/build/checks
 
 # final layouts; a netlist (.v) can stand for either, such as the sign-off run's layout/final.v
 LANE_FINAL ?= $(LANE_FINAL_RESULTS)/6_final.odb
-TOP_FINAL ?= $(CURDIR)/build/gso_top/results/asap7/gso_top/base/6_final.odb
+TOP_FINAL ?= $(TOP_FINAL_RESULTS)/6_final.odb
 
 .PHONY: fourstate fourstate-gates scan-shift scan-shift-lane scan-shift-top
 

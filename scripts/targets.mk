@@ -1,6 +1,6 @@
 TARGETS_WORK = $(CURDIR)/build/targets
 LANE_TARGETS_ODB ?= $(LANE_FINAL_RESULTS)/6_final.odb
-TOP_TARGETS_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_TARGETS_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
 
 .PHONY: check-targets-lane check-targets-top check-power
 
@@ -23,7 +23,7 @@ $(TARGETS_WORK)/gso_top_mbist.toml: signoff/gso_top.toml $(TARGETS_WORK)/gso_lan
 	lane_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(word 2,$^)) && \
 	  printf 'include = "signoff/gso_top.toml"\n\n[power]\nworkload = "test=mbist"\nfrom_ns = "mbist_from_ns"\nto_ns = "mbist_to_ns"\nmacro_mw.gso_lane = %s\n' $$lane_mw > $@
 
-$(TARGETS_WORK)/gso_top_mbist/report.json: $(TARGETS_WORK)/gso_top_mbist.toml $(TOP_RESULTS)/6_final.odb
+$(TARGETS_WORK)/gso_top_mbist/report.json: $(TARGETS_WORK)/gso_top_mbist.toml $(TOP_FINAL_RESULTS)/6_final.odb
 	signoff run $< --only power --out $(@D) -j 2 || { rm -f $@; exit 1; }
 
 check-power: $(TARGETS_WORK)/gso_lane_mbist/report.json $(TARGETS_WORK)/gso_top_mbist/report.json

@@ -77,7 +77,40 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
+# nets that the source's detailed route left with a violation (ECO_DRC_REPORT,
+# the router's report) are routed again too
+set drc_nets 0
+if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
+  set report [open $::env(ECO_DRC_REPORT)]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach src [regexp -all -inline {net:\S+} $line] {
+      # the report gives the database's name, escaped brackets included
+      set name [string range $src 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: net $name of $::env(ECO_DRC_REPORT) not found"
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {![dict exists $nets $name]} {
+        dict set nets $name $net
+        incr drc_nets
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  close $report
+}
+puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted, $drc_nets of them for the source's route violations"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 

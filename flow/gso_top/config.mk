@@ -57,5 +57,10 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 5
 
+# detailed route: at 10 threads the first pass reached one violation in its
+# 6th round and kept it for 21 more (runs/gso_top_route.rst); rounds stop at 12
+# and the ECO stage reroutes what is left
+export DETAILED_ROUTE_END_ITERATION = 12
+
 # final
 export ADDITIONAL_GDS = $(LANE_VIEWS)/gso_lane.gds
