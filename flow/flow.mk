@@ -261,8 +261,11 @@ $(TOP_WORK)/route.odb: $(TOP_WORK)/grt.odb
 	cp $(TOP_RESULTS)/5_route.odb $@
 	grep -h -E "Total number of violations|viol" $(TOP_LOGS)/5_2_route.log | tail -3
 
+# the routed top's VSS rails on the die's lower edge join the grid only in the
+# ECO (flow/gso_top/rail_fix.tcl), so this stage's report leaves out the VSS
+# drop, whose connectivity check would stop it; the ECO's report runs it
 $(TOP_RESULTS)/6_final.odb: $(TOP_WORK)/route.odb
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ORFS) GND_NETS_VOLTAGES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gds
 	$(TOP_ORFS) do-gds
@@ -274,11 +277,13 @@ TOP_FINAL_VARIANT = eco
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/gso_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/gso_top/$(TOP_FINAL_VARIANT)
 
-$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl constraints/gso_top.sdc
+$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl flow/gso_top/rail_fix.tcl \
+    constraints/gso_top.sdc
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 	ECO_SOURCE_DIR=$(TOP_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
+	  ECO_PRE_TCL=$(CURDIR)/flow/gso_top/rail_fix.tcl \
 	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco >/dev/null
 	grep -h -E "^eco:|worst slack" $(TOP_FINAL_LOGS)/6_eco.log

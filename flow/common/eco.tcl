@@ -21,6 +21,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# a block's own edits to the routed database (ECO_PRE_TCL) come first; they
+# may list router reports in ::eco_drc_reports whose nets are routed again
+set ::eco_drc_reports {}
+if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
+  source $::env(ECO_PRE_TCL)
+}
+
 # scan ports are stitched after the flow buffers the ports, so they get their
 # buffers here
 set port_buffers 0
@@ -80,35 +87,73 @@ dict for {name net} $nets {
 # nets that the source's detailed route left with a violation (ECO_DRC_REPORT,
 # the router's report) are routed again too
 set drc_nets 0
+set drc_reports $::eco_drc_reports
 if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
-  set report [open $::env(ECO_DRC_REPORT)]
+  lappend drc_reports $::env(ECO_DRC_REPORT)
+}
+# a marker against a macro's obstruction also frees the nets of that macro's
+# pins within 2 um of it, so that the router can take another access
+proc eco_pin_neighbours {block inst_name box} {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return {}
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap v $box {expr {round($v * $dbu)}}] x1 y1 x2 y2
+  set reach [expr {2 * $dbu}]
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMax] >= $x1 - $reach && [$pin xMin] <= $x2 + $reach &&
+        [$pin yMax] >= $y1 - $reach && [$pin yMin] <= $y2 + $reach} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+foreach drc_report $drc_reports {
+  set report [open $drc_report]
+  set marker_names {}
+  set marker_insts {}
   foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      foreach inst_name $marker_insts {
+        lappend marker_names {*}[eco_pin_neighbours $block $inst_name [list $x1 $y1 $x2 $y2]]
+      }
+      set marker_insts {}
+    }
     if {![regexp {^\s*srcs:} $line]} {
       continue
     }
-    foreach src [regexp -all -inline {net:\S+} $line] {
-      # the report gives the database's name, escaped brackets included
-      set name [string range $src 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco: net $name of $::env(ECO_DRC_REPORT) not found"
-      }
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {![dict exists $nets $name]} {
-        dict set nets $name $net
-        incr drc_nets
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
+    set marker_insts [lmap src [regexp -all -inline {inst:\S+} $line] {string range $src 5 end}]
+    lappend marker_names {*}[lmap src [regexp -all -inline {net:\S+} $line] {string range $src 4 end}]
+  }
+  close $report
+  foreach name [lsort -unique $marker_names] {
+    # the report gives the database's name, escaped brackets included
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: net $name of $drc_report not found"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      incr drc_nets
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
   }
-  close $report
 }
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted, $drc_nets of them for the source's route violations"
 global_route -end_incremental

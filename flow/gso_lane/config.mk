@@ -30,6 +30,9 @@ export SYNTH_ARGS = -noabc
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+# the outline that the top's floorplan holds; the frozen RTL computes one
+# width step (0.432 um) less
+export LANE_DIE_SIZE = 112.752 119.340
 export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl

@@ -37,6 +37,12 @@ set core_width [expr {(sqrt($height_excess * $height_excess + 4.0 * $core_area) 
 
 set die_width [expr {ceil(($core_width + 2.0 * $core_margin) / $width_step) * $width_step}]
 set die_height [expr {ceil(($die_width + $height_excess) / $height_step) * $height_step}]
+# the top is floorplanned around one lane outline (LANE_DIE_SIZE), so once it
+# is set the computed outline is only reported beside it
+set computed [format "%.3f x %.3f" $die_width $die_height]
+if {[info exists ::env(LANE_DIE_SIZE)] && $::env(LANE_DIE_SIZE) ne ""} {
+  lassign $::env(LANE_DIE_SIZE) die_width die_height
+}
 set core_top [expr {$die_height - $core_margin}]
 set core_right [expr {$die_width - $core_margin}]
 
@@ -47,4 +53,4 @@ puts [format "lane floorplan: %d cells, %.1f um2, %d flops to scan (+%.1f um2), 
   [llength [$block getInsts]] $cell_area $flops $scan_growth $macro_area]
 puts [format "lane floorplan: %.1f um2 placed at %.0f%% repair growth, core %.1f um2 at %.0f%%" \
   $placed_cell_area [expr {100 * $repair_growth}] $core_area [expr {100 * $utilization}]]
-puts [format "lane floorplan: die %.3f x %.3f um, core %s" $die_width $die_height $::env(CORE_AREA)]
+puts [format "lane floorplan: die %.3f x %.3f um (computed %s), core %s" $die_width $die_height $computed $::env(CORE_AREA)]

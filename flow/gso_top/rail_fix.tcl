@@ -1,0 +1,62 @@
+# The top's core fills its die, so the first row's VSS rails lie on the die's
+# lower edge, and pdngen joins them to no strap: the first row's cells and
+# fill are cut off from VSS. Each such rail segment gets the M2 to M5 via
+# stack of the other VSS rails wherever a VSS M5 strap crosses it. The signal
+# nets that the router's checker then finds in conflict along that edge are
+# listed in a report that eco.tcl routes again.
+set rf_block [ord::get_db_block]
+set rf_net [$rf_block findNet VSS]
+set rf_stack {VIA23_1_3_36_36 VIA34_1_2_58_52 VIA45_1_2_58_58}
+set rf_vias {}
+foreach name $rf_stack {
+  set via [$rf_block findVia $name]
+  if {$via eq "NULL"} {
+    error "rail fix: via $name not found"
+  }
+  lappend rf_vias $via
+}
+set rf_rails {}
+set rf_straps {}
+foreach swire [$rf_net getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      continue
+    }
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq "M2" && [$box yMin] < 0} {
+      lappend rf_rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } elseif {$layer eq "M5" && [$box yMin] <= 0} {
+      lappend rf_straps [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set rf_swire [lindex [$rf_net getSWires] 0]
+set rf_count 0
+foreach rail $rf_rails {
+  lassign $rail x0 x1 y
+  set on_rail 0
+  foreach strap $rf_straps {
+    lassign $strap s0 s1
+    if {$s0 >= $x0 && $s1 <= $x1} {
+      set x [expr {($s0 + $s1) / 2}]
+      foreach via $rf_vias {
+        odb::dbSBox_create $rf_swire $via $x $y STRIPE
+      }
+      incr rf_count
+      incr on_rail
+    }
+  }
+  puts [format "rail fix: rail %.3f to %.3f um, %d via stacks" [expr {$x0 / 1000.0}] [expr {$x1 / 1000.0}] $on_rail]
+  if {$on_rail == 0} {
+    error "rail fix: a VSS rail segment on the lower edge meets no strap"
+  }
+}
+puts "rail fix: [llength $rf_rails] VSS rail segments on the lower edge, $rf_count via stacks"
+if {$rf_count == 0} {
+  error "rail fix: no via stack placed"
+}
+set rf_report $::env(REPORTS_DIR)/6_eco_rail_drc.rpt
+set rf_dbu [$rf_block getDbUnitsPerMicron]
+drt::check_drc -box [list 0 [expr {-1 * $rf_dbu}] [[$rf_block getDieArea] xMax] [expr {2 * $rf_dbu}]] \
+  -output_file $rf_report
+lappend ::eco_drc_reports $rf_report
