@@ -79,11 +79,42 @@ foreach inst $changed {
     }
   }
 }
+# so do the nets of unchanged cells that abut a changed one in its row: a new
+# neighbour can take the access that their pins' wires used (DRT-1231)
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+}
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach other [dict get $rows [$box yMin]] {
+    set obox [$other getBBox]
+    if {$other eq $inst || [$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach} {
+      continue
+    }
+    foreach pin [$other getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
+          ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        incr neighbours
+      }
+    }
+  }
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+puts "eco: $neighbours nets of cells beside changed ones freed"
 # nets that the source's detailed route left with a violation (ECO_DRC_REPORT,
 # the router's report) are routed again too
 set drc_nets 0
@@ -157,7 +188,45 @@ foreach drc_report $drc_reports {
 }
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted, $drc_nets of them for the source's route violations"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# the router can stop on a pin that it finds without an access point
+# (DRT-1231), on a net that the ECO did not touch. That net and the nets of the
+# cells within 1 um of the pin lose their wires, and the route runs again.
+set attempts 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
+  incr attempts
+  if {$attempts > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $err -> inst_name pin_name]} {
+    error $err
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: instance $inst_name of '$err' not found"
+  }
+  set box [$inst getBBox]
+  set reach [expr {[$block getDbUnitsPerMicron]}]
+  set freed [dict create]
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach ||
+        [$obox yMax] < [$box yMin] - $reach || [$obox yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach pin [$other getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set freed [$net getName] $net
+      }
+    }
+  }
+  global_route -start_incremental
+  dict for {name net} $freed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: route stopped at $inst_name/$pin_name without an access point; [dict size $freed] nets near it freed, attempt [expr {$attempts + 1}]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
