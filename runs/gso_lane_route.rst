@@ -88,3 +88,39 @@ The drop is worst at the large clock buffers. The lane grid feeds the M1 and
 M2 rails from M5 straps at a 5.4 um pitch, half the density of the platform
 grid, and that is the first change to try in the next pass. It was not
 changed in this pass, because it restarts the lane from its floorplan.
+
+Denser M5 grid (trial, not the lane's layout)
+---------------------------------------------
+
+The lane was built again from synthesis with the flow of commit 046ac2e: M5
+straps at 2.7 um, the outline held at the top's 112.752 x 119.340 um
+(LANE_DIE_SIZE; the frozen RTL alone computes one width step less), 4 threads.
+It ran in a work folder of its own, so the lane's layout above and the views
+that the top reads stayed as they were.
+
+::
+
+  place report: utilization 47.4% with taps and macros
+  place report: WNS 42.6 ps, TNS 0.0 ps, hold WNS 9.7 ps
+  4_cts report: WNS 7.0 ps, TNS 0.0 ps, hold WNS 4.9 ps
+  [INFO DRT-0199]   Number of violations = 0.
+  worst slack max 1.74
+  worst slack min 0.54
+
+A ``signoff run --only ir`` on that routed database, before its ECO (out
+folder trial/lane_ir_ir, its toml a copy of the lane's pointed at the trial's
+files):
+
+::
+
+  FAIL  ir  drop/VDD: 0.575 % (at most 0.4), 4.02 mV at clkbuf_1_1__f_core_clk (25.92, 99.09)
+            drop/VSS: 0.47886 % (at most 0.4), 3.35 mV at clkbuf_1_1__f_core_clk (25.92, 98.82)
+
+The denser grid took a quarter off the drop, not enough. The worst point is
+again the BUFx24 of the clock tree's first level, which the tree builder put
+in the 10 um channel between the two buffer SRAMs (x 18.9 to 28.9 um), where
+one M5 pair crosses the rails. Further density would not reach 0.4% there;
+the next run should keep that buffer out of the channel or split it (a
+smaller largest clock buffer). The trial's ECO was stopped, and the lane
+stays the layout above in this pass, since its views and GDS are what the
+routed top was built on.

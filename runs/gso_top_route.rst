@@ -74,7 +74,72 @@ top.
 Detailed route
 --------------
 
-Detailed routing started from that database with 10 threads. Its first pass
-left 12,473 violations after 25 minutes, and at the end of this pass the
-router had reached one violation in its 27th round, about 90 minutes in. The
-run was not finished, so the top has no final report, GDS or sign-off run yet.
+Detailed routing ran from that database (commit 7e3b9b1's scripts) with 11
+threads and the rounds capped at 12 (DETAILED_ROUTE_END_ITERATION). An
+earlier try at 10 threads, cut short by the end of a session, had followed the
+same course: 12,473 violations after the first pass, 1,645 after the second,
+one from the 6th round on, which 21 more rounds did not remove. The run took
+5,192 s (86.5 minutes) and ended with that one marker:
+
+::
+
+  violation type: Short
+        srcs: net:ct_data\[333\] inst:u_lane2
+        bbox = (122.5490, 112.5080) - (122.6680, 112.5400) on Layer M6
+
+ct_data[333] reaches the lane's output pin ct_data[77], a 0.128 x 0.032 um
+shape on M6 at the lane's edge. The router came down to it from M7 with a
+via placed beside the pin, inside the lane's M6 obstruction.
+
+The final report of that stage stopped at its own drop analysis of VSS:
+
+::
+
+  [WARNING PSM-0038] Unconnected shape on net VSS at (124.848um, -0.009um) - (250.992um, 0.009um), layer: M2.
+  [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The top's core fills its die, so the first row's VSS rails lie on the die's
+lower edge, and pdngen placed no via stack on them: the first row's cells (five
+logic cells and its fill) had no path to the VSS grid. The floorplan is not
+changed in this pass; the ECO joins these rails (flow/gso_top/rail_fix.tcl)
+with the M2 to M5 stack of the other VSS rails at each VSS strap that crosses
+them, 19 stacks on three segments. The router's checker over the lower edge
+then listed one signal net in conflict (net152), which the ECO routes again.
+The make rule of this stage now leaves the VSS drop to the ECO's report.
+
+ECO on the routed top
+---------------------
+
+The ECO (flow/common/eco.tcl, make top-eco) read the routed top with its
+extracted parasitics at both corners and the flow SDC:
+
+::
+
+  worst slack max -26.46
+  worst slack min -43.58
+  eco: 69 scan ports buffered
+  final |  0 |  0 |  0 |  0 |  0 | +0.0% | -26.462 | -26.5 | -1008.9 | 78 | u_reg_port.u_front.reg_rdata\[21\]$_DFFE_PP_/SE
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0032] Inserted 135 hold buffers.
+
+Setup repair changed nothing (RSZ-0075, makeBufferedNet failed on the drivers
+of the scan enable's buffer tree). The 78 endpoints that miss are led by scan
+enable pins of reg_clk registers, reached from the scan_en port under the
+one-period bound of the core_clk to reg_clk crossing; which sign-off modes
+time these paths is for the sign-off run to show.
+
+Its detailed route needed three runs:
+
+=====  ================================================  =================================================
+run    what the log showed                               change
+=====  ================================================  =================================================
+1      DRT-1231 after 15 minutes: pin SE of               nets of cells that abut a changed cell are routed
+       u_flow_state.mbist_rdata_key1[147] had no access   again as well
+       point; its pin access stage had reported none
+       missing
+2      the same stop at the same pin                      new and resized cells keep one site from their
+                                                          neighbours during the ECO's legalisation
+3      passed that point; 3,348 violations after the      none
+       first pass
+=====  ================================================  =================================================
+

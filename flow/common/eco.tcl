@@ -62,7 +62,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# new and resized cells keep a site from their neighbours, so that the rows of
+# unchanged cells keep the pin access that the router computed for them
+# (abutting cells had left a pin without an access point, DRT-1231)
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -193,9 +202,25 @@ global_route -end_incremental
 # (DRT-1231), on a net that the ECO did not touch. That net and the nets of the
 # cells within 1 um of the pin lose their wires, and the route runs again.
 set attempts 0
+# The error's own text is only its code, so the pin is read from the run's log.
 while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
   incr attempts
-  if {$attempts > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $err -> inst_name pin_name]} {
+  set message ""
+  set stem 6_eco
+  if {[info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set stem $::env(RUN_LOG_NAME_STEM)
+  }
+  set log_name $::env(LOG_DIR)/$stem.log
+  if {$err eq "DRT-1231" && [file exists $log_name]} {
+    set log [open $log_name]
+    foreach line [split [read $log] "\n"] {
+      if {[string match "*DRT-1231*" $line]} {
+        set message $line
+      }
+    }
+    close $log
+  }
+  if {$attempts > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
     error $err
   }
   set inst [$block findInst $inst_name]
