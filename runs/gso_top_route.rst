@@ -143,3 +143,54 @@ run    what the log showed                               change
        first pass
 =====  ================================================  =================================================
 
+
+Sign-off checks on the routed top before its ECO
+------------------------------------------------
+
+With the ECO unfinished, ``signoff run --only placement,macros,grid,routing,
+corners,parasitics,slack,clocks,electrical -j 10`` ran on the routed top as
+the detailed route left it (out folder trial/top_base; its toml a copy of the
+top's pointed at the base stage's database). It is a partial run of the routed
+layout, not the top's sign-off:
+
+::
+
+  PASS  placement    4 of 4 items passed
+  FAIL  grid         6 of 7 items passed
+        fail connected/VSS: 151 pins and shapes are cut off: PHY_EDGE_ROW_0_1_Left_2929/VSS, FILLER_0_2/VSS, ...
+  PASS  macros       15 of 15 items passed
+  FAIL  electrical   12 of 25 items passed
+        fail slew/func/SS: 89 pins over; worst place7964/Y 0.4162 ns (at most 0.32), _28088_/Y 0.3998 ns (at most 0.32)
+        fail slew/func/FF: 34 pins over; worst _32898_/A2 0.3555 ns (at most 0.32), _32900_/A2 0.3552 ns (at most 0.32)
+  PASS  parasitics   3 of 3 items passed
+  PASS  corners      17 of 17 items passed
+  FAIL  slack        63 of 84 items passed
+        fail output_setup/func/SS: -0.28634 ns (at least 0), u_lane0/scan_out[0] to scan_out[0]; 57 of 247 endpoints miss
+        fail hold/func/SS: -0.005407 ns (at least 0), scan_in[54] to u_flow_state.dsc_east_key[137]$_DFF_P_/SI; 1 of 16116 endpoints miss
+        fail hold/func/FF: -0.043581 ns (at least 0), u_flow_state.mbist_rdata_key1[159]$_DFF_P_/QN to u_flow_state.stage3_key[159]$_DFF_P_/D; 35 of 16116 endpoints miss
+        fail hold/shift/SS: -0.34544 ns (at least 0), u_reg_port.u_front.access_wdata[6]$_DFFE_PP_/QN to u_reg_port.u_core.cap_wdata[6]$_DFFE_PP_/D; 47 of 16181 endpoints miss
+        fail setup/capture/SS: -3.6153 ns (at least 0), scan_en to u_reg_port.u_front.reg_rdata[21]$_DFFE_PP_/SE; 84 of 22758 endpoints miss
+  FAIL  clocks       34 of 44 items passed
+        fail port_skew/func/SS/core_clk: 0.056578 ns (at most 0.05), u_flow_state.stage3_key[13]$_DFF_P_/CLK at 0.4725, mean 0.4159; 1 of 517 port registers over
+        fail slew/func/TT: 77.469 ps (at most 60), u_flow_state.dsc_east_key[244]$_DFF_P_/CLK; 5 of 6700 pins over
+
+What each miss calls for:
+
+- grid: the lower-edge VSS rails above, which the ECO's rail fix joins.
+- electrical: no stage after the clock tree repairs slew; the ECO now runs
+  repair_design ahead of its timing repair (not yet through a finished run).
+- slack, func and mbist: the top's scan outputs were timed as functional
+  outputs; the SDC now declares them false in those modes, as the lane's SDC
+  does. The func hold misses at FF (-43.6 ps) are those that the ECO's hold
+  repair reads as well (-43.58 ps at its start).
+- slack, capture: scan_en into reg_clk registers fell under the reg_clk
+  crossing's bound of one core period (1 ns) on top of its 4 ns input budget;
+  the SDC now bounds scan inputs into reg_clk registers by the test period in
+  capture.
+- slack, shift: hold on functional D pins between reg_clk and core_clk
+  registers, 345 ps at worst, where shift times the two clocks as one. With
+  scan_en at 1 these D pins are not selected, but the cells' hold checks on D
+  have no condition; how to treat them (hold buffers in the flow, or a
+  reasoned exception) is open.
+- clocks: one port register 6.6 ps over the port skew limit, and five clock
+  pins over 60 ps of slew at TT.

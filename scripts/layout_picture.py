@@ -22,9 +22,13 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
 # placement picture: outlines, macros and supply straps, no signal routing
+# LAYOUT_HIDE names layers to leave out, such as a top's M8 and M9 mesh that
+# would cover everything else
+hidden = [name for name in os.environ.get("LAYOUT_HIDE", "").split(",") if name]
 for layer in view.each_layer():
     name = layer.source
-    layer.visible = any(key in name for key in ("OUTLINE", "M4", "M5", "M6", "M7", "M8", "M9", "BLK", "PLACEMENT"))
+    layer.visible = any(key in name for key in ("OUTLINE", "M4", "M5", "M6", "M7", "M8", "M9", "BLK", "PLACEMENT")) \
+        and not any(name.startswith(hide) for hide in hidden)
 
 view.zoom_fit()
 view.save_image(png_path, 900, 900)

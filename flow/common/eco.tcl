@@ -50,6 +50,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "eco: $port_buffers scan ports buffered"
+# slew and capacitance: the routed top read 89 pins over the 320 ps slew limit
+# at SS in a sign-off run (runs/gso_top_route.rst), which no stage after the
+# tree repairs
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

@@ -10,13 +10,21 @@ instances of one hardened cipher lane (gso_lane) and 14 SRAM macros.
 
 ![gso_lane after routing and ECO](runs/gso_lane_final.png)
 
-The design is **not signed off**. Both levels are placed with clock trees.
-The lane is routed to GDS, and its whole sign-off run is open on the static
-drop alone (runs/gso_lane_signoff.rst). The top has passed global routing
-with no overflow; its detailed routing, GDS and whole sign-off run are the
-next work (runs/gso_top_route.rst). Every open item stands in signoff/pending.
-The RTL is frozen at commit dbf1eed (Moroni-GSO specification, section RTL
-freeze).
+The design is **not signed off**. The lane is routed to GDS, and its whole
+sign-off run is open on the static drop alone (runs/gso_lane_signoff.rst). The
+top is detailed-routed with one router marker left (runs/gso_top_route.rst);
+its ECO on the routed database stopped on the router twice and did not finish
+in this pass, so it has no GDS and no whole sign-off run yet. A partial
+sign-off run on the routed top, before its ECO, is recorded there. Every open
+item stands in signoff/pending. The RTL is frozen at commit dbf1eed
+(Moroni-GSO specification, section RTL freeze).
+
+The lane's layout above predates the lane flow at this commit: the flow now
+holds the lane's outline (LANE_DIE_SIZE), lays M5 straps at 2.7 um and keeps a
+10 ps hold margin in the ECO, so a rebuild from a clean checkout gives a
+different lane layout (a trial of it is in runs/gso_lane_route.rst).
+
+![gso_top after detailed routing, before its ECO (M8 and M9 hidden)](runs/gso_top_route.png)
 
 ## Targets and results
 
@@ -25,16 +33,16 @@ freeze).
 | record interval, 1,200-byte records | at most 200 cycles | 198 cycles | testbench +test=workload, lane sign-off 2 (dbf1eed) |
 | March C- on all 14 macros | under 10,000 cycles | 2,567 cycles, pass per macro through the TAP; the lane's final netlist passes gatesim; the top's final netlist not yet | testbench +test=mbist, lane sign-off 2 |
 | testbench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass at both levels, coverage in CI | `make function-top function-lane`, dbf1eed's RTL |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack at least 0 | lane +6.4 ps (sign-off, every mode and corner); top -79.3 ps at global route, on shift-only paths that the SDC of 1c373d8 no longer times at 1 GHz | lane sign-off 2 (dbf1eed), runs/gso_top_route.rst |
-| hold at SS and FF, 8 ps | slack at least 0 | lane +4.5 ps (sign-off); top +5.0 ps at global route (flow, 7,413 hold buffers) | same runs |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack at least 0 | lane +6.4 ps (sign-off, every mode and corner); routed top before its ECO: every setup item passes once the SDC of this commit is read (scan outputs false in func and mbist, scan inputs into reg_clk registers bounded by the test period in capture); with the SDC of 7e3b9b1 it read -3.615 ns in capture | lane sign-off 2 (dbf1eed); partial runs trial/top_base and trial/top_base_sdc on the routed top of 7e3b9b1 (runs/gso_top_route.rst) |
+| hold at SS and FF, 8 ps | slack at least 0 | lane +4.5 ps (sign-off); routed top before its ECO: -43.6 ps at FF in func, mbist and capture, and -345 ps in shift on functional D pins between reg_clk and core_clk registers (open) | same runs |
 | SLVT share | at most 25% a level | lane 20.5% of cells (final layout); top 3.0% after placement | `scripts/check_targets.tcl` on the lane of 1c373d8; top placement |
-| static IR drop | at most 3% at 1.25 x the greater of workload and MBIST (lane 0.4%, top 2.0% at workload power) | lane 0.77% VDD, 0.64% VSS at 28.0 mW (open); top not yet run, own grid-only run on the placed top 1.92% for the top's cells alone; MBIST power not yet measured | lane sign-off 2, signoff/pending |
+| static IR drop | at most 3% at 1.25 x the greater of workload and MBIST (lane 0.4%, top 2.0% at workload power) | lane 0.77% VDD, 0.64% VSS at 28.0 mW (open; a trial with M5 at 2.7 um read 0.575% / 0.479%, runs/gso_lane_route.rst); top not yet run, own grid-only run on the placed top 1.92% for the top's cells alone; MBIST power not yet measured | lane sign-off 2, signoff/pending |
 | scan chains | at most 400 flops, within 10%, lockup latches | lane 16 chains of 239 to 240 flops, shift simulation passes on the final lane; top 64 chains of 341 to 343 flops through the lanes, 130 lockup latches (placed top only) | `make scan-shift-lane`, `scan-shift-top` |
 | flat timing across the hierarchy | slack at least 0 at every mode and corner | not yet run: it reads both levels' whole sign-off runs, and the top has none yet | `make flat-timing` |
 | top outline | 3:2, channels at most 12 um | 375.840 x 250.560 um (1.500), channels 11.688 um | `scripts/check_targets.tcl` on the placed top |
 | lane outline | near square, 52% | 112.752 x 119.340 um (1.058), 50.0% with macros | `scripts/check_targets.tcl` on the final lane |
 | cells (estimate) | lane 24,000, top 12,000 | lane 34,846, top 26,504 at synthesis | runs/first_synthesis.rst, sign-off of the lane |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: 25 checks pass, ir open (the one other failure was a pending row made obsolete by the ECO, since removed); top not yet run | runs/gso_lane_signoff.rst, runs/signoff.csv |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: 25 checks pass, ir open (the one other failure was a pending row made obsolete by the ECO, since removed); top: no whole run; a partial run on the routed top before its ECO passed placement, macros, parasitics and corners and failed grid (first-row VSS rails), routing (one short), electrical (slew), slack and clocks | runs/gso_lane_signoff.rst, runs/signoff.csv; runs/gso_top_route.rst |
 
 ## Repository
 
@@ -66,7 +74,7 @@ package rumur.
 | `.ci/run` | the CI test: `make -j3 ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its checks; `signoff run --early` at both levels; the floorplan check |
 | `make lane-place`, `make top-place` | the flow of one level through detailed placement |
-| `make lane-final`, `make lane-eco`, `make top-final` | routing, fill, final report and GDS; the lane's ECO on its routed database |
+| `make lane-final`, `make lane-eco`, `make top-final`, `make top-eco` | routing, fill, final report and GDS; the ECO on each level's routed database |
 | `make lane-abstract` | the lane's LEF and Liberty views, one corner a session |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order of both levels in build/handoff |
 | `make signoff` | every level to GDS, `signoff run` at the lane and the top, and the project's own checks below |
