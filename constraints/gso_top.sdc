@@ -146,18 +146,11 @@ if {$mode eq "flow"} {
 }
 
 # scan outputs in the functional modes
-if {$mode in {func mbist}} {
+if {$mode in {func mbist} && [llength [get_cells -quiet scan_lockup_*]] > 0} {
   # with scan_en = 0 the scan outputs carry no data that anyone reads; the
-  # lane's SDC declares its own the same way
+  # lane's SDC declares its own the same way. Before the chains are stitched
+  # nothing drives them.
   set_false_path -to [get_ports scan_out*]
-}
-
-# scan inputs into reg_clk registers in capture
-if {$mode eq "capture"} {
-  # scan_en and the scan inputs change once a test cycle, so into reg_clk
-  # registers they are bounded by the test period rather than by the one core
-  # period of the reg_clk crossing, which is meant for the register port
-  set_max_delay $core_period -ignore_clock_latency -from $scan_inputs -to [get_clocks reg_clk]
 }
 
 # lane scan inputs

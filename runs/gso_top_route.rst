@@ -139,9 +139,17 @@ run    what the log showed                               change
        missing
 2      the same stop at the same pin                      new and resized cells keep one site from their
                                                           neighbours during the ECO's legalisation
-3      passed that point; 3,348 violations after the      none
-       first pass
+3      passed that point; 3,348 violations after the      the stop is caught: the pin is read from the
+       first pass, 249 after the second; DRT-1231 in      run's log (the error's own text is only its
+       the third round, on pin SE of                      code), the nets of cells within 1 um lose their
+       u_segmenter.template_bytes[67]; the retry that     wires and the route runs again, up to three
+       eco.tcl had for this stop did not catch it         times; repair_design added ahead of the timing
+                                                          repair; not yet run
 =====  ================================================  =================================================
+
+Both stops were on scan enable pins of flops whose own cells the ECO did not
+change. The third run took about 70 minutes before it stopped, and the pass
+ended there: the top has no ECO database, GDS or final report.
 
 
 Sign-off checks on the routed top before its ECO
@@ -180,13 +188,29 @@ What each miss calls for:
 - electrical: no stage after the clock tree repairs slew; the ECO now runs
   repair_design ahead of its timing repair (not yet through a finished run).
 - slack, func and mbist: the top's scan outputs were timed as functional
-  outputs; the SDC now declares them false in those modes, as the lane's SDC
-  does. The func hold misses at FF (-43.6 ps) are those that the ECO's hold
-  repair reads as well (-43.58 ps at its start).
-- slack, capture: scan_en into reg_clk registers fell under the reg_clk
-  crossing's bound of one core period (1 ns) on top of its 4 ns input budget;
-  the SDC now bounds scan inputs into reg_clk registers by the test period in
-  capture.
+  outputs; the SDC now declares them false in those modes once the chains are
+  stitched, as the lane's SDC does. The func hold misses at FF (-43.6 ps) are
+  those that the ECO's hold repair reads as well (-43.58 ps at its start).
+- slack, capture: scan_en into reg_clk registers falls under the reg_clk
+  crossing's bound of one core period (1 ns) on top of its 4 ns input budget.
+  A bound of one test period for scan inputs into reg_clk registers was tried
+  (trial/top_base_sdc: every setup item passed) and taken out again, since
+  sign-off's sdc check allows no set_max_delay above 1 ns
+  (``fail limits/capture: set_max_delay: 10 (at most 1)`` in an early run).
+  This stays open.
+
+The same routed top read with the SDC as committed (``--only
+slack,exceptions,sdc``, out folder trial/top_base_sdc2):
+
+::
+
+  FAIL  slack        69 of 84 items passed
+        fail hold/func/FF: -0.043581 ns (at least 0), u_flow_state.mbist_rdata_key1[159]$_DFF_P_/QN to u_flow_state.stage3_key[159]$_DFF_P_/D; 35 of 16116 endpoints miss
+        fail hold/shift/SS: -0.34544 ns (at least 0), u_reg_port.u_front.access_wdata[6]$_DFFE_PP_/QN to u_reg_port.u_core.cap_wdata[6]$_DFFE_PP_/D; 47 of 16181 endpoints miss
+        fail setup/capture/SS: -3.6153 ns (at least 0), scan_en to u_reg_port.u_front.reg_rdata[21]$_DFFE_PP_/SE; 84 of 22758 endpoints miss
+
+Every setup item of func, mbist and shift passes; the worst path of the func
+and mbist setup reports at SS has +118.7 ps.
 - slack, shift: hold on functional D pins between reg_clk and core_clk
   registers, 345 ps at worst, where shift times the two clocks as one. With
   scan_en at 1 these D pins are not selected, but the cells' hold checks on D
