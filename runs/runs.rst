@@ -28,13 +28,13 @@ lane ECO 2           1c373d8   final (GDS)      +10.3       0.0       +4.3    n/
 lane sign-off 2      dbf1eed   signoff run      +6.4        0.0       +4.5    n/a       0          4,772 um2 of cells, 28.0 mW      gso_lane_signoff.rst
 top route 1          7e3b9b1   detailed route   -26.5       n/a       -43.6   n/a       1          about 38,300 cells               gso_top_route.rst
 top partial s-o 1    7e3b9b1   signoff --only   -3,615      n/a       -345    n/a       1          5,495.8 um2 of cells             gso_top_route.rst
-top partial s-o 2    SDC       signoff --only   -3,615      n/a       -345    n/a       n/a        5,495.8 um2 of cells             gso_top_route.rst
+top partial s-o 2    99aee2e   signoff --only   -3,615      n/a       -345    n/a       n/a        5,495.8 um2 of cells             gso_top_route.rst
 lane M5 trial        046ac2e   detailed route   +1.7        n/a       +0.5    0         0          47.4% placed; drop 0.575%        gso_lane_route.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
 committed later, first at cf2acca. "top partial s-o 2" is the routed top of 7e3b9b1
-read with the SDC of the commit that adds this row (SDC): capture's setup
+read with the SDC of 99aee2e: capture's setup
 miss; func and mbist reach +118.7 ps at SS. "top route 1" gives the
 flow SDC's slack that the ECO read at its start (SPEF at both corners); its
 DRC count is the router's. The partial sign-off runs (s-o) are not whole
