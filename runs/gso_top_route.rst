@@ -218,3 +218,26 @@ and mbist setup reports at SS has +118.7 ps.
   reasoned exception) is open.
 - clocks: one port register 6.6 ps over the port skew limit, and five clock
   pins over 60 ps of slew at TT.
+
+Own checks on the routed top before its ECO
+-------------------------------------------
+
+The project's own scripts ran on the same routed database (with the lane's
+final netlist for the scan and four-state runs):
+
+::
+
+  check targets: SLVT share of the cells without fill, decap and taps, at most 25%: 2.8% (1071 of 38573 cells), 2.3% of their area PASS
+  check targets: 29 passed, 0 failed
+  fourstate: core released 24.100 ns, flow table ready 322.500 ns, end 1730.000 ns, 1705 core samples, ID 47534f01
+  FOURSTATE PASS
+  chain 4: 342 flops (gso_top 102 + u_lane0 240), 2 lockup latches, not inverting, FAIL, leaves the top on
+    u_reg_port.u_core.cap_address[0]$_DFFE_PP_, a synchronizer's first stage (D from u_reg_port.u_front.access_address[0]$_DFFE_PP_ on reg_clk)
+  scan: gso_top, 64 chains, 21918 of 21918 scan flops traced, 341 to 343 flops a chain (99.4% of the longest), 130 lockup latches, 750 shift cycles at 100 MHz
+  SCAN FAIL 1 of 64 chains
+
+63 chains pass the shift simulation and the chain targets. Chain 4's top
+segment ends on a register that captures a reg_clk word in the core_clk
+domain, which the script counts as a synchronizer's first stage; the top's
+stitching (flow/gso_top/scan.tcl) has to keep such registers off a segment's
+end. This is a miss of the routed top, listed in signoff/pending.

@@ -201,6 +201,8 @@ foreach drc_report $drc_reports {
 }
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted, $drc_nets of them for the source's route violations"
 global_route -end_incremental
+# the edited, placed database before routing, for a look at a route that stops
+write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
 # the router can stop on a pin that it finds without an access point
 # (DRT-1231), on a net that the ECO did not touch. That net and the nets of the

@@ -42,9 +42,9 @@ their outlines and obstructions only.
 | testbench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass at both levels, coverage in CI | `make function-top function-lane`, dbf1eed's RTL |
 | setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack at least 0 | lane +6.4 ps (sign-off, every mode and corner); routed top before its ECO, with the SDC of 99aee2e: +118.7 ps in func and mbist at SS (scan outputs now false there once the chains are stitched), capture -3.615 ns on scan_en into reg_clk registers' scan enables, which fall under the reg_clk crossing's 1 ns bound on top of a 4 ns input budget (open; a 10 ns bound for them was refused by sign-off's sdc check, whose limit on set_max_delay is 1 ns) | lane sign-off 2 (dbf1eed); partial runs trial/top_base and trial/top_base_sdc2 on the routed top of 7e3b9b1 (runs/gso_top_route.rst) |
 | hold at SS and FF, 8 ps | slack at least 0 | lane +4.5 ps (sign-off); routed top before its ECO: -43.6 ps at FF in func, mbist and capture, and -345 ps in shift on functional D pins between reg_clk and core_clk registers (open) | same runs |
-| SLVT share | at most 25% a level | lane 20.5% of cells (final layout); top 3.0% after placement | `scripts/check_targets.tcl` on the lane of 1c373d8; top placement |
+| SLVT share | at most 25% a level | lane 20.5% of cells (final layout); top 2.8% of cells on the routed top before its ECO | `scripts/check_targets.tcl` on the lane of 1c373d8 and on run top route 1 (7e3b9b1) |
 | static IR drop | at most 3% at 1.25 x the greater of workload and MBIST (lane 0.4%, top 2.0% at workload power) | lane 0.77% VDD, 0.64% VSS at 28.0 mW (open; a trial with M5 at 2.7 um read 0.575% / 0.479%, runs/gso_lane_route.rst); top not yet run, own grid-only run on the placed top 1.92% for the top's cells alone; MBIST power not yet measured | lane sign-off 2, signoff/pending |
-| scan chains | at most 400 flops, within 10%, lockup latches | lane 16 chains of 239 to 240 flops, shift simulation passes on the final lane; top 64 chains of 341 to 343 flops through the lanes, 130 lockup latches (placed top only) | `make scan-shift-lane`, `scan-shift-top` |
+| scan chains | at most 400 flops, within 10%, lockup latches | lane 16 chains of 239 to 240 flops, shift simulation passes on the final lane; routed top before its ECO: 64 chains of 341 to 343 flops through the lanes, 130 lockup latches; 63 chains pass the shift simulation and chain targets, chain 4 fails because its top segment ends on a register that counts as a synchronizer's first stage (open); four-state gate-level run passes on the same netlists | `make scan-shift-lane`; scan_shift_sim.py and fourstate_sim.py on run top route 1 (runs/gso_top_route.rst) |
 | flat timing across the hierarchy | slack at least 0 at every mode and corner | not yet run: it reads both levels' whole sign-off runs, and the top has none yet | `make flat-timing` |
 | top outline | 3:2, channels at most 12 um | 375.840 x 250.560 um (1.500), channels 11.688 um | `scripts/check_targets.tcl` on the placed top |
 | lane outline | near square, 52% | 112.752 x 119.340 um (1.058), 50.0% with macros | `scripts/check_targets.tcl` on the final lane |
