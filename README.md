@@ -46,7 +46,7 @@ their outlines and obstructions only.
 | static IR drop | at most 3% at 1.25 x the greater of workload and MBIST (lane 0.4%, top 2.0% at workload power) | lane 0.77% VDD, 0.64% VSS at 28.0 mW (open; a trial with M5 at 2.7 um read 0.575% / 0.479%, runs/gso_lane_route.rst); top not yet run, own grid-only run on the placed top 1.92% for the top's cells alone; MBIST power not yet measured | lane sign-off 2, signoff/pending |
 | scan chains | at most 400 flops, within 10%, lockup latches | lane 16 chains of 239 to 240 flops, shift simulation passes on the final lane; routed top before its ECO: 64 chains of 341 to 343 flops through the lanes, 130 lockup latches; 63 chains pass the shift simulation and chain targets, chain 4 fails because its top segment ends on a register that counts as a synchronizer's first stage (open); four-state gate-level run passes on the same netlists | `make scan-shift-lane`; scan_shift_sim.py and fourstate_sim.py on run top route 1 (runs/gso_top_route.rst) |
 | flat timing across the hierarchy | slack at least 0 at every mode and corner | not yet run: it reads both levels' whole sign-off runs, and the top has none yet | `make flat-timing` |
-| top outline | 3:2, channels at most 12 um | 375.840 x 250.560 um (1.500), channels 11.688 um | `scripts/check_targets.tcl` on the placed top |
+| top outline | 3:2, channels at most 12 um | 375.840 x 250.560 um (1.500), channels 11.688 um at most | `scripts/check_targets.tcl` on the placed top and on run top route 1 (29 of 29 pass) |
 | lane outline | near square, 52% | 112.752 x 119.340 um (1.058), 50.0% with macros | `scripts/check_targets.tcl` on the final lane |
 | cells (estimate) | lane 24,000, top 12,000 | lane 34,846, top 26,504 at synthesis | runs/first_synthesis.rst, sign-off of the lane |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: 25 checks pass, ir open (the one other failure was a pending row made obsolete by the ECO, since removed); top: no whole run; a partial run on the routed top before its ECO passed placement, macros, parasitics and corners and failed grid (first-row VSS rails), routing (one short), electrical (slew), slack and clocks | runs/gso_lane_signoff.rst, runs/signoff.csv; runs/gso_top_route.rst |
