@@ -110,13 +110,45 @@ if {$mode ne "shift"} {
   # the register port crosses through sync_bit pairs and request words held
   # stable while the request is high, so each way is bounded to one core period
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-  # the same handshake back
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
   # asynchronous in func and mbist, and pulsed in separate cycles in capture,
   # so no hold check
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-  # the same handshake back
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  # The same handshake back. In capture the scan inputs, timed against
+  # core_clk, also reach reg_clk registers (scan enables, and scan inputs of
+  # the chains that start on reg_clk): there bound and hold cut start at the
+  # registers, and those inputs keep the test period's setup and hold checks.
+  if {$mode eq "capture"} {
+    set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks reg_clk]
+    # no hold check, as above
+    set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks reg_clk]
+  } else {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+    # no hold check, as above
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  }
+}
+
+# in shift every scan flop takes SI (scan_en at 1 selects it in the cells'
+# next-state function, SE ? SI : D), so a functional path between reg_clk and
+# core_clk into a scan flop's D pin captures nothing; its hold check is left
+# out, its setup stays, and the scan paths (SI, through lockup latches) keep
+# both checks
+if {$mode eq "shift"} {
+  set shift_d_pins {}
+  foreach clock {core_clk reg_clk} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+      if {[get_property $pin lib_pin_name] eq "D" &&
+          [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend pins $pin
+      }
+    }
+    dict set shift_d_pins $clock $pins
+  }
+  # reg_clk into core_clk scan flops
+  set_false_path -hold -from [get_clocks reg_clk] -to [dict get $shift_d_pins core_clk]
+  # core_clk into reg_clk scan flops
+  set_false_path -hold -from [get_clocks core_clk] -to [dict get $shift_d_pins reg_clk]
 }
 
 # tck and core_clk

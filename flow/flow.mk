@@ -277,15 +277,21 @@ TOP_FINAL_VARIANT = eco
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/gso_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/gso_top/$(TOP_FINAL_VARIANT)
 
-$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl flow/gso_top/rail_fix.tcl \
+# The top's own edits come first: the first-row VSS rails, the scan segment
+# ends, and clock pins far from their leaf buffer. Incremental routes that kept
+# the other nets' wires stopped three times on DRT-1231, so every signal net is
+# routed again, at the detailed route's thread count and round limit; the hold
+# margin allows for the new parasitics.
+TOP_ECO_TCL = flow/gso_top/rail_fix.tcl flow/gso_top/scan_fix.tcl flow/gso_top/clock_fix.tcl
+$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl $(TOP_ECO_TCL) \
     constraints/gso_top.sdc
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 	ECO_SOURCE_DIR=$(TOP_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
-	  ECO_PRE_TCL=$(CURDIR)/flow/gso_top/rail_fix.tcl \
-	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco >/dev/null
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
+	  ECO_PRE_TCL="$(addprefix $(CURDIR)/,$(TOP_ECO_TCL))" ECO_REROUTE_ALL=1 ECO_ROUTE_END_ITER=12 \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco >/dev/null
 	grep -h -E "^eco:|worst slack" $(TOP_FINAL_LOGS)/6_eco.log
 
 $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/6_1_fill.odb $(LANE_VIEWS)/gso_lane.gds

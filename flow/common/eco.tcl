@@ -24,8 +24,10 @@ global_route -start_incremental
 # a block's own edits to the routed database (ECO_PRE_TCL) come first; they
 # may list router reports in ::eco_drc_reports whose nets are routed again
 set ::eco_drc_reports {}
-if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
-  source $::env(ECO_PRE_TCL)
+if {[info exists ::env(ECO_PRE_TCL)]} {
+  foreach script $::env(ECO_PRE_TCL) {
+    source $script
+  }
 }
 
 # scan ports are stitched after the flow buffers the ports, so they get their
@@ -201,15 +203,33 @@ foreach drc_report $drc_reports {
 }
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted, $drc_nets of them for the source's route violations"
 global_route -end_incremental
+# ECO_REROUTE_ALL = 1: every signal net loses its wires and the router starts
+# from the guides alone. On the top, routes that kept the other nets' wires
+# stopped on DRT-1231 at pins of unchanged flops, in the middle of the
+# router's repair rounds (runs/gso_top_route.rst).
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
+  set all_nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr all_nets
+    }
+  }
+  puts "eco: every signal net's wires removed ($all_nets nets)"
+}
 # the edited, placed database before routing, for a look at a route that stops
 write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+set route_end_iter 64
+if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
+  set route_end_iter $::env(ECO_ROUTE_END_ITER)
+}
 
 # the router can stop on a pin that it finds without an access point
 # (DRT-1231), on a net that the ECO did not touch. That net and the nets of the
 # cells within 1 um of the pin lose their wires, and the route runs again.
 set attempts 0
 # The error's own text is only its code, so the pin is read from the run's log.
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} err]} {
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1} err]} {
   incr attempts
   set message ""
   set stem 6_eco

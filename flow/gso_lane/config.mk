@@ -36,7 +36,12 @@ export LANE_DIE_SIZE = 112.752 119.340
 export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X = 2
+# rows keep 5 um from a macro's sides, so that the 10 um channel between the
+# two buffers has no row and holds no cells: its M1 and M2 rails were fed only
+# by the two M5 straps between the halos, and the lane's static drop peaked
+# there, at the clock tree's root and first-level buffers by the channel's
+# east end (0.575% against 0.4%, runs/gso_lane_route.rst)
+export MACRO_ROWS_HALO_X = 5
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
