@@ -241,3 +241,64 @@ segment ends on a register that captures a reg_clk word in the core_clk
 domain, which the script counts as a synchronizer's first stage; the top's
 stitching (flow/gso_top/scan.tcl) has to keep such registers off a segment's
 end. This is a miss of the routed top, listed in signoff/pending.
+
+ECO run 4: the top's own edits and a full route
+-----------------------------------------------
+
+The fourth ECO run (commit 9b4cfe8, make top-eco; 11 threads) took the three
+stops above as a sign that an incremental route which keeps the other nets'
+wires cannot be trusted on this database, and routed every signal net again
+from the guides (ECO_REROUTE_ALL). Ahead of the repairs it made the top's own
+edits, each found in the partial runs above:
+
+- rail fix (flow/gso_top/rail_fix.tcl): 19 M2 to M5 via stacks on the three
+  VSS rail segments of the die's lower edge;
+- scan fix (flow/gso_top/scan_fix.tcl): at each lane lockup latch, a segment
+  that ends on a synchronizer's first stage (the scan shift check's rule: a
+  register whose D cone holds a register of another clock) gets the nearest
+  flop of the same clock ahead of it as its last flop. Chain 4 ended on
+  u_reg_port.u_core.cap_address[0] with cap_address[2] ahead of it;
+  u_dispatch.sb_size[4] now ends it, and the chain keeps its length and
+  inversion;
+- clock fix (flow/gso_top/clock_fix.tcl): the clock pins over 55 ps of slew
+  at the slow corner (about 60 ps at TT) and the port register
+  u_flow_state.stage3_key[13] move to the nearest leaf buffer of their own
+  branch (for the port register, one at least 20 ps earlier at its output).
+
+::
+
+  rail fix: 3 VSS rail segments on the lower edge, 19 via stacks
+  scan fix: u_dispatch.sb_size\[4\]$_DFFE_PP_ moves behind 2 first stages to end the segment at scan_lockup_4_lane
+  clock fix: 8 clock pins listed, 8 moved
+  eco: 69 scan ports buffered
+  [INFO RSZ-0034] Found 88 slew violations.
+  [INFO RSZ-0039] Resized 12 instances.
+  [INFO RSZ-0038] Inserted 6 buffers in 76 nets.
+  [INFO RSZ-0032] Inserted 574 hold buffers.
+  eco: 661 cells changed, 3419 nets rerouted, 55 of them for the source's route violations
+  eco: every signal net's wires removed (37165 nets)
+
+Setup repair again changed nothing on the flow mode's scan enable paths into
+reg_clk registers (-26.5 ps, a flow-mode bound that no sign-off mode applies;
+see the capture SDC below). The hold margin was 10 ps, since a full route
+changes every net's parasitics. The detailed route followed the first pass's
+course, with no DRT-1231:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 12787.
+  [INFO DRT-0199]   Number of violations = 1591.
+  [INFO DRT-0199]   Number of violations = 1090.
+  [INFO DRT-0199]   Number of violations = 28.
+  [INFO DRT-0199]   Number of violations = 7.
+  [INFO DRT-0199]   Number of violations = 1.      (rounds 6 to 12)
+  [INFO DRT-0267] cpu time = 12:19:34, elapsed time = 01:15:40
+
+The one marker left is the same short at lane 2's pin ct_data[77] as in the
+first pass (net ct_data[333], M6, 122.549 to 122.668 um): the router takes
+that pin the same way whatever the rest of the route. The stage took 87.6
+minutes. Its final report then stopped again on PSM-0069 for VSS: the lower
+edge's M1 rails still had no M1 to M2 via, which pdngen gives every other
+rail segment as one via array of its length (via1_2_7992_18_..., 
+via1_2_126144_18_...). The rail fix now adds those arrays as well, and adds
+only what is missing, so that it can run a second time.
