@@ -273,7 +273,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gd
 # ECO on the routed top, as at the lane: setup and hold misses, bare scan
 # ports, and the nets that the detailed route left with a violation
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/gso_top/base
-TOP_FINAL_VARIANT = eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gso_top/eco
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/gso_top/eco
+# the final layout is the second ECO round's
+TOP_FINAL_VARIANT = eco2
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/gso_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/gso_top/$(TOP_FINAL_VARIANT)
 
@@ -283,16 +286,37 @@ TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/gso_top/$(TOP_FINAL_VARIANT)
 # routed again, at the detailed route's thread count and round limit; the hold
 # margin allows for the new parasitics.
 TOP_ECO_TCL = flow/gso_top/rail_fix.tcl flow/gso_top/scan_fix.tcl flow/gso_top/clock_fix.tcl
-$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl $(TOP_ECO_TCL) \
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl $(TOP_ECO_TCL) \
     constraints/gso_top.sdc
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 	ECO_SOURCE_DIR=$(TOP_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
 	  ECO_PRE_TCL="$(addprefix $(CURDIR)/,$(TOP_ECO_TCL))" ECO_REROUTE_ALL=1 ECO_ROUTE_END_ITER=12 \
-	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco >/dev/null
-	grep -h -E "^eco:|worst slack" $(TOP_FINAL_LOGS)/6_eco.log
+	grep -h -E "^eco:|^rail fix|^scan fix|^clock fix|worst slack" $(TOP_ECO_LOGS)/6_eco.log
+
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+
+# Second round, incremental, on the first round's extracted layout: the
+# router's short at a lane pin (flow/gso_top/short_fix.tcl), the lower edge's
+# M1 to M2 vias that the first round's rail fix did not yet add, and the slew
+# of the scan port buffers, which the first round's repair_design could not
+# see before they were routed.
+TOP_ECO2_TCL = flow/gso_top/rail_fix.tcl flow/gso_top/short_fix.tcl
+$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/common/eco.tcl $(TOP_ECO2_TCL) \
+    constraints/gso_top.sdc
+	mkdir -p $(@D)
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+	ECO_SOURCE_DIR=$(TOP_ECO_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/gso_top/eco/6_eco_drc.rpt \
+	  ECO_PRE_TCL="$(addprefix $(CURDIR)/,$(TOP_ECO2_TCL))" ECO_ROUTE_END_ITER=12 \
+	  $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=$(TOP_FINAL_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco >/dev/null
+	grep -h -E "^eco:|^rail fix|^short fix|worst slack" $(TOP_FINAL_LOGS)/6_eco.log
 
 $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/6_1_fill.odb $(LANE_VIEWS)/gso_lane.gds
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_final.sdc do-6_report do-gds

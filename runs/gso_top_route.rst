@@ -302,3 +302,27 @@ edge's M1 rails still had no M1 to M2 via, which pdngen gives every other
 rail segment as one via array of its length (via1_2_7992_18_..., 
 via1_2_126144_18_...). The rail fix now adds those arrays as well, and adds
 only what is missing, so that it can run a second time.
+
+Top SDC after the partial runs
+------------------------------
+
+Two SDC changes (commit 9b4cfe8) answer the slack misses that the partial run
+on the routed top before its ECO found; the first was corrected once before
+that commit, after sign-off's constrained check on a draft of it:
+
+- capture: the core_clk to reg_clk bound and hold cut start at the core_clk
+  registers, not at the clock, so that the scan inputs (timed against
+  core_clk) keep the test period's setup and hold checks into reg_clk
+  registers. On the routed top before its ECO (out folder trial/top_base_sdc3
+  and, with capture alone, trial/top_base_cap) every capture setup item
+  passed; with the hold cut of the draft still starting at the clock, sign-off's
+  constrained check failed ``port_hold: 2 ports are timed against a clock for
+  setup, with hold cut`` (scan_in[32] and scan_in[48], whose chains start on
+  reg_clk registers), and passed once the cut, too, started at the registers.
+- shift: scan_en at 1 selects SI in every scan flop (the cells' next-state
+  function is SE ? SI : D), so a path between reg_clk and core_clk into a
+  scan flop's D pin captures nothing in shift. Its hold check is left out
+  (set_false_path -hold from each clock to the other's SDFH D pins); its setup
+  stays, and the scan paths through SI and the lockup latches keep both
+  checks. The shift hold misses of -345 ps went away in trial/top_base_sdc3;
+  the hold misses left there are those of func, which the ECO repairs.

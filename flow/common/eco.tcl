@@ -24,6 +24,7 @@ global_route -start_incremental
 # a block's own edits to the routed database (ECO_PRE_TCL) come first; they
 # may list router reports in ::eco_drc_reports whose nets are routed again
 set ::eco_drc_reports {}
+set ::eco_obstructions {}
 if {[info exists ::env(ECO_PRE_TCL)]} {
   foreach script $::env(ECO_PRE_TCL) {
     source $script
@@ -279,6 +280,13 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -dro
   puts "eco: route stopped at $inst_name/$pin_name without an access point; [dict size $freed] nets near it freed, attempt [expr {$attempts + 1}]"
 }
 
+# routing blockages that an ECO_PRE_TCL hook set for this route only
+if {[info exists ::eco_obstructions]} {
+  foreach obstruction $::eco_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "eco: [llength $::eco_obstructions] routing blockages of the hooks taken out"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,21 +1,15 @@
-# Second ECO round on the routed top: router markers at a lane's pins. Both
+# Second ECO round on the routed top (an ECO_PRE_TCL hook of eco.tcl): router
+# markers at a lane's pins. Both
 # detailed routes of the top (the first pass and the ECO's full route) left
 # one short at lane 2's output pin ct_data[77]: the router came down from M7
 # beside the pin, and the via's M6 landed in the lane's M6 obstruction
 # (runs/gso_top_route.rst). For each short between a net and a lane on M6,
 # M7 is blocked over the marker and the pin, the net loses its wires, and
 # the router reaches the pin along M6 from outside the lane. The blockages are
-# taken out again after the route. The first round's rail fix is completed
-# here too.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE_DIR)/6_1_fill.odb
-read_sdc $::env(ECO_SOURCE_DIR)/6_1_fill.sdc
-source $::env(LAYER_PARASITICS_FILE)
+# taken out again after the route.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set m7 [[ord::get_db] getTech]
-set m7 [$m7 findLayer M7]
+set m7 [[[ord::get_db] getTech] findLayer M7]
 
 set report [open $::env(ECO_DRC_REPORT)]
 set lines [split [read $report] "\n"]
@@ -33,36 +27,6 @@ foreach line $lines {
 }
 puts "short fix: [llength $markers] router markers in $::env(ECO_DRC_REPORT)"
 
-# the lower edge's M1 rails still lacked their M1 to M2 vias after the first
-# round (PSM-0069 in its final report); the rail fix adds what is missing
-global_route -start_incremental
-set ::eco_drc_reports {}
-source $::env(BLOCK_DIR)/rail_fix.tcl
-set rail_nets 0
-foreach rail_report $::eco_drc_reports {
-  set handle [open $rail_report]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} {
-      continue
-    }
-    foreach src [regexp -all -inline {net:\S+} $line] {
-      set name [string range $src 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "short fix: net $name of $rail_report not found"
-      }
-      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rail_nets
-      }
-    }
-  }
-  close $handle
-}
-puts "short fix: $rail_nets nets in conflict with the rail fix routed again"
 set obstructions {}
 set fixed 0
 foreach marker $markers {
@@ -107,10 +71,5 @@ foreach marker $markers {
 if {$fixed == 0} {
   error "short fix: no marker to fix"
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco2_drc.rpt -droute_end_iter 12 -verbose 1
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# eco.tcl takes the blockages out again once it has routed
+lappend ::eco_obstructions {*}$obstructions
