@@ -145,10 +145,16 @@ if {$mode eq "shift"} {
     }
     dict set shift_d_pins $clock $pins
   }
-  # reg_clk into core_clk scan flops
-  set_false_path -hold -from [get_clocks reg_clk] -to [dict get $shift_d_pins core_clk]
-  # core_clk into reg_clk scan flops
-  set_false_path -hold -from [get_clocks core_clk] -to [dict get $shift_d_pins reg_clk]
+  # the synthesized netlist (sign-off's early check) has no scan flops yet,
+  # and so nothing to leave out
+  if {[llength [dict get $shift_d_pins core_clk]] > 0} {
+    # reg_clk into core_clk scan flops
+    set_false_path -hold -from [get_clocks reg_clk] -to [dict get $shift_d_pins core_clk]
+  }
+  if {[llength [dict get $shift_d_pins reg_clk]] > 0} {
+    # core_clk into reg_clk scan flops
+    set_false_path -hold -from [get_clocks core_clk] -to [dict get $shift_d_pins reg_clk]
+  }
 }
 
 # tck and core_clk
