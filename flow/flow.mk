@@ -32,7 +32,7 @@ TOP_RTL = $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.
 TOP_SYNTH_V = $(TOP_RESULTS)/1_synth.v
 
 .PHONY: lane-synth lane-floorplan lane-place lane-global-place lane-cts lane-global-route lane-route lane-final lane-eco lane-abstract ci-lane-place
-.PHONY: top-eco top-synth top-floorplan top-place top-global-place top-cts top-global-route top-route top-final check-floorplan check-floorplan-top
+.PHONY: top-eco top-eco2 top-synth top-floorplan top-place top-global-place top-cts top-global-route top-route top-final check-floorplan check-floorplan-top
 
 # settings of one stage, renewed only when that part of config.mk changes, so
 # that a change restarts the flow from its own stage
@@ -275,8 +275,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gd
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/gso_top/base
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gso_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/gso_top/eco
-# the final layout is the second ECO round's
-TOP_FINAL_VARIANT = eco2
+# the final layout is the first ECO round's; the second round (eco2 below) has
+# not yet run to its end
+TOP_FINAL_VARIANT = eco
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/gso_top/eco2
+TOP_ECO2_LOGS = $(TOP_WORK)/logs/asap7/gso_top/eco2
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/gso_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/gso_top/$(TOP_FINAL_VARIANT)
 
@@ -307,21 +310,26 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
 # of the scan port buffers, which the first round's repair_design could not
 # see before they were routed.
 TOP_ECO2_TCL = flow/gso_top/rail_fix.tcl flow/gso_top/short_fix.tcl
-$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/common/eco.tcl $(TOP_ECO2_TCL) \
+$(TOP_ECO2_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/common/eco.tcl $(TOP_ECO2_TCL) \
     constraints/gso_top.sdc
 	mkdir -p $(@D)
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 	ECO_SOURCE_DIR=$(TOP_ECO_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/gso_top/eco/6_eco_drc.rpt \
 	  ECO_PRE_TCL="$(addprefix $(CURDIR)/,$(TOP_ECO2_TCL))" ECO_ROUTE_END_ITER=12 \
-	  $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=$(TOP_FINAL_VARIANT) run \
+	  $(TOP_ORFS) NUM_CORES=8 FLOW_VARIANT=eco2 run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco >/dev/null
-	grep -h -E "^eco:|^rail fix|^short fix|worst slack" $(TOP_FINAL_LOGS)/6_eco.log
+	grep -h -E "^eco:|^rail fix|^short fix|worst slack" $(TOP_ECO2_LOGS)/6_eco.log
 
-$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/6_1_fill.odb $(LANE_VIEWS)/gso_lane.gds
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_final.sdc do-6_report do-gds
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_1_fill.odb $(LANE_VIEWS)/gso_lane.gds
+	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
+
+# the first round's layout, as sign-off reads it
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gds
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
 top-eco: $(TOP_FINAL_RESULTS)/6_final.gds
+top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
 
 top-synth: $(TOP_RESULTS)/1_synth.v
 top-floorplan: $(TOP_WORK)/floorplan.odb
