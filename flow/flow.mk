@@ -306,10 +306,11 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
 
 # Second round, incremental, on the first round's extracted layout: the
 # router's short at a lane pin (flow/gso_top/short_fix.tcl), the lower edge's
-# M1 to M2 vias that the first round's rail fix did not yet add, and the slew
-# of the scan port buffers, which the first round's repair_design could not
-# see before they were routed.
-TOP_ECO2_TCL = flow/gso_top/rail_fix.tcl flow/gso_top/short_fix.tcl
+# M1 to M2 vias that the first round's rail fix did not yet add, the slew of
+# the scan port buffers, which the first round's repair_design could not see
+# before they were routed, and the clock pins still over the slew limit (a
+# lockup latch far from every leaf moves beside its new leaf buffer).
+TOP_ECO2_TCL = flow/gso_top/rail_fix.tcl flow/gso_top/short_fix.tcl flow/gso_top/clock_fix.tcl
 $(TOP_ECO2_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/common/eco.tcl $(TOP_ECO2_TCL) \
     constraints/gso_top.sdc
 	mkdir -p $(@D)

@@ -124,3 +124,45 @@ the next run should keep that buffer out of the channel or split it (a
 smaller largest clock buffer). The trial's ECO was stopped, and the lane
 stays the layout above in this pass, since its views and GDS are what the
 routed top was built on.
+
+Buffer channel without rows (trial, not yet the lane's layout)
+--------------------------------------------------------------
+
+The drop picture of the M5 trial showed where the current goes: the worst
+cells sit on the M1 rails of the 10 um channel between the two buffer SRAMs,
+1.7 um east of the channel's last M5 strap (x 24.25 um), with the rail's
+voltage falling monotonically from the strap to the clock tree's root and
+first-level BUFx24 (clkbuf_0_core_clk at y 80.19 um, clkbuf_1_1__f_core_clk
+at y 99.09 um). Over the SRAMs there is no core M6, so the channel's short M1
+rails are fed only where its two M5 straps cross them.
+
+The lane was built again (commit 9b4cfe8, own work folder, 4 threads) with
+MACRO_ROWS_HALO_X = 5, so that the channel has no row and holds no cell. A
+first try with a hard placement blockage over the channel stopped in
+detailed placement (DPL-0033: 328 endcaps of the channel's rows inside the
+blockage), so the rows are cut instead.
+
+::
+
+  place report: utilization 47.4% with taps and macros
+  place report: WNS 24.0 ps, TNS 0.0 ps, hold WNS 9.5 ps
+  4_cts report: utilization 49.5% with taps and macros
+  4_cts report: WNS 5.8 ps, TNS 0.0 ps, hold WNS 4.8 ps
+  [INFO DRT-0199]   Number of violations = 0.     (detailed route, 2 h 4 min at 4 threads)
+  worst slack max -3.30                           (the routed lane, flow SDC, ahead of its ECO)
+  worst slack min 0.63
+
+``signoff run --only ir`` on that routed lane before its ECO (out folder
+trial/lane_ch_ir):
+
+::
+
+  PASS  ir  drop/VDD 0.30914 % (at most 0.4), 2.16 mV at clkbuf_4_8_0_core_clk_regs (41.31, 72.63)
+            drop/VSS 0.25414 % (at most 0.4), 1.78 mV at u_buffer_a.u_mem (10.52, 95.952)
+
+This is the first layout of the lane whose drop meets its share. It is a
+trial: the lane's signed layout and the views that the top reads are still
+those of lane ECO 2. Adopting it needs the lane's ECO, its views (LEF and
+Liberty one corner a session, GDS), a whole sign-off run of the lane, and the
+top's GDS and sign-off again on those views; none of that ran in this pass.
+The detailed route was slowed by the top's runs beside it.

@@ -8,7 +8,8 @@
 # about a tenth above TT, so pins over 55 ps at the slow corner move.
 set cf_block [ord::get_db_block]
 set cf_slew_limit 55
-set cf_late_registers {{u_flow_state.stage3_key\[13\]$_DFF_P_}}
+# each with the leaf that the report found it on; once moved, it is left
+set cf_late_registers {{u_flow_state.stage3_key\[13\]$_DFF_P_ clknet_leaf_23_u_flow_state.stage3_clk}}
 # a port register's new leaf is at least this much earlier at its driver
 set cf_earlier 20
 
@@ -74,6 +75,17 @@ proc cf_move {iterm earlier} {
   $iterm connect $best
   puts [format "clock fix: %s from %s to %s, driver %.1f um away" [[$iterm getInst] getName] \
     [$net getName] [$best getName] [expr {$best_distance / double([$cf_block getDbUnitsPerMicron])}]]
+  # A lockup latch carries only scan data, so it can stand by its clock
+  # driver instead: moved to the leaf buffer, it is legalized beside it. (The
+  # first round moved scan_lockup_15_lane to a leaf 46 um away, and its
+  # clock pin read 91.7 ps at TT in the sign-off run.)
+  set inst [$iterm getInst]
+  if {[string match scan_lockup_* [$inst getName]] && $best_distance > 10 * [$cf_block getDbUnitsPerMicron]} {
+    set driver [cf_driver_inst $best]
+    $inst setLocation {*}[$driver getLocation]
+    $inst setPlacementStatus PLACED
+    puts "clock fix: [$inst getName] moved beside [$driver getName]"
+  }
   return 1
 }
 
@@ -84,8 +96,17 @@ foreach pin [get_pins -hierarchical */CLK] {
     lappend cf_moves [list [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 0 $slew]
   }
 }
-foreach name $cf_late_registers {
-  lappend cf_moves [list $name $cf_earlier 0]
+foreach entry $cf_late_registers {
+  lassign $entry name leaf
+  set inst [$cf_block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock fix: instance $name not found"
+  }
+  if {[[[$inst findITerm CLK] getNet] getName] eq $leaf} {
+    lappend cf_moves [list $name $cf_earlier 0]
+  } else {
+    puts "clock fix: $name is no longer on $leaf; left"
+  }
 }
 set cf_moved 0
 foreach move $cf_moves {
