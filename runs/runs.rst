@@ -30,6 +30,10 @@ top route 1          7e3b9b1   detailed route   -26.5       n/a       -43.6   n/
 top partial s-o 1    7e3b9b1   signoff --only   -3,615      n/a       -345    n/a       1          5,495.8 um2 of cells             gso_top_route.rst
 top partial s-o 2    99aee2e   signoff --only   -3,615      n/a       -345    n/a       n/a        5,495.8 um2 of cells             gso_top_route.rst
 lane M5 trial        046ac2e   detailed route   +1.7        n/a       +0.5    0         0          47.4% placed; drop 0.575%        gso_lane_route.rst
+top partial s-o 3    9b4cfe8   signoff --only   +23.3       n/a       -43.6   n/a       n/a        routed top before ECO, new SDC   gso_top_route.rst
+top ECO 1            9b4cfe8   final (GDS)      -22.6       n/a       +5.0    n/a       1          661 cells changed, full route    gso_top_route.rst
+lane channel trial   9b4cfe8   detailed route   -3.3        n/a       +0.6    0         0          49.5% after CTS; drop 0.309%     gso_lane_route.rst
+top sign-off 1       8891a2e   signoff run      +20.1       n/a       +1.4    n/a       1          5,561 um2 of cells, 172.7 mW     gso_top_signoff.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
@@ -38,4 +42,9 @@ read with the SDC of 99aee2e: capture's setup
 miss; func and mbist reach +118.7 ps at SS. "top route 1" gives the
 flow SDC's slack that the ECO read at its start (SPEF at both corners); its
 DRC count is the router's. The partial sign-off runs (s-o) are not whole
-runs and write nothing to signoff.csv.
+runs and write nothing to signoff.csv. "top partial s-o 3" is the routed top
+of 7e3b9b1 read with the SDC of 9b4cfe8 (out folder trial/top_base_sdc3). "top ECO 1" gives the flow
+SDC's slack that the second ECO round read at its start (the first round's
+extracted layout); its final report stopped on the VSS drop, and its GDS was
+then streamed from its database. "lane channel trial" is the routed lane
+before its ECO, from a work folder of its own.

@@ -9,7 +9,7 @@
 set cf_block [ord::get_db_block]
 set cf_slew_limit 55
 # each with the leaf that the report found it on; once moved, it is left
-set cf_late_registers {{u_flow_state.stage3_key\[13\]$_DFF_P_ clknet_leaf_23_u_flow_state.stage3_clk}}
+set cf_late_registers {{{u_flow_state.stage3_key\[13\]$_DFF_P_} clknet_leaf_23_u_flow_state.stage3_clk}}
 # a port register's new leaf is at least this much earlier at its driver
 set cf_earlier 20
 
