@@ -326,3 +326,28 @@ that commit, after sign-off's constrained check on a draft of it:
   stays, and the scan paths through SI and the lockup latches keep both
   checks. The shift hold misses of -345 ps went away in trial/top_base_sdc3;
   the hold misses left there are those of func, which the ECO repairs.
+
+ECO round 2 (make top-eco2)
+---------------------------
+
+The second round is eco.tcl again, incremental, on the first round's
+extracted layout, with the rail fix, the short fix (flow/gso_top/short_fix.tcl:
+M7 blocked over the lane pin and the marker, the net routed again, the
+blockage taken out after the route) and the clock fix as hooks, and
+repair_design on the routed scan port nets. Its runs so far:
+
+=====  ==============================================  ===============================================
+try    what happened                                    change
+=====  ==============================================  ===============================================
+1      a route of the one shorted net alone, with the   kept as a hook of eco.tcl, so that the same
+       rail fix; stopped by hand to add the slew        round repairs slew and clock pins
+       repair
+2      eco.tcl round: 62 slew violations found, 11      none to the flow: the CI dry run beside it
+       resized, 8 buffers; 100 cells changed, 661       took the memory; top routes and sign-off runs
+       nets rerouted; killed by the kernel's OOM        now run without other large jobs
+       killer 30 minutes into the route (24.6 GB,
+       beside a CI dry run and the lane's route)
+3      stopped at once: the clock fix lost the          the name is braced within its list entry
+       brackets of its port register's name
+4      running when this record was written             
+=====  ==============================================  ===============================================

@@ -94,3 +94,74 @@ power`` on build/targets/gso_lane_mbist.toml and gso_top_mbist.toml, the
 top's lanes at their MBIST power): lane 20.672 mW against 28.0 mW of
 workload, top 146.17 mW against 172.71 mW. The workload is the greater at
 both levels.
+
+Hand-off views
+--------------
+
+``make handoff`` built the hand-off views of both levels from the final
+layouts of this record (the lane of lane ECO 2 and the top's first ECO
+round), with make told to take the final GDS files and the lane's view stamp
+as they are (``-o``), since the flow at this commit would otherwise rebuild
+the lane from its floorplan (its rows now keep 5 um from the buffer SRAMs)
+and the top behind it:
+
+::
+
+  pin order: 721 pins written to build/handoff/gso_lane/gso_lane_pins.csv
+  abstract: gso_top slow from 6_final
+  abstract: gso_top fast from 6_final
+  abstract: gso_top typical from 6_final
+  pin order: 523 pins written to build/handoff/gso_top/gso_top_pins.csv
+
+build/handoff/gso_lane and build/handoff/gso_top each hold the GDS, LEF,
+Liberty at slow, fast and typical (the top's written one corner a session,
+from the SDC without set_driving_cell), netlist, SPEF, SDC and pin order.
+
+Flat timing
+-----------
+
+``make flat-timing`` (scripts/flat_timing.py: both final netlists, the SPEF of
+each level's sign-off run per instance, the top SDC, every mode at SS and FF;
+about 3 minutes a session) on lane sign-off 2 and top sign-off 1:
+
+::
+
+  func SS     setup -86.2 ps (TNS -292.3)   hold -12.5 ps (TNS -38.9)
+  shift SS    setup +426.4 ps               hold -12.5 ps
+  capture SS  setup +426.4 ps               hold -15.9 ps (TNS -54.8)
+  mbist SS    setup -86.2 ps                hold -12.5 ps
+  func FF     setup +102.1 ps               hold -21.9 ps (TNS -987.9)
+  shift FF    setup +624.2 ps               hold -21.9 ps
+  capture FF  setup +624.2 ps               hold -22.0 ps (TNS -1185.4)
+  mbist FF    setup +102.1 ps               hold -21.9 ps
+  lane core_clk (ps)   at pin  insertion  mean less top mean
+    u_lane0            165.9   221.7      -28.2
+    u_lane1            120.6   226.3      -68.8
+    u_lane2            154.4   217.2      -44.2
+    u_lane3            108.8   221.8      -85.1
+  FAIL port-register skew u_lane1/boundary core_clk: 76.9 ps over 50 ps (SS)
+  FAIL port-register skew u_lane3/boundary core_clk: 93.1 ps over 50 ps (SS)
+  FAIL unparsed line: Warning 1551: constraints/gso_top.sdc line 207, 'u_lane0/scan_in[15]' is not a valid endpoint.  (84 such lines)
+  FLAT TIMING FAIL; CLOCK CHECK FAIL
+
+What the misses are, as far as they were read:
+
+- setup in func and mbist: the paths from the top's lockup latches into the
+  lanes' scan flops (SI), which the top SDC declares false with ``-to`` the
+  lane's scan_in pins. In the flat session those are hierarchical pins and no
+  endpoints, so the exception matches nothing (the 84 warnings, which the
+  script counts as failures) and the shift-only paths are timed at 1 ns. The
+  exception has to name the path through those pins, or the lane's SI pins,
+  for flat timing to read the same as the top.
+- hold: the worst endpoints (func FF) are SI and D pins of top registers,
+  such as u_dispatch.pt_west_data[67]/SI at -21.9 ps and
+  u_ingress.ingress_valid/D at -20.8 ps. The paths across the lane boundary
+  pass hold (worst +5.2 ps at FF, lane 2 outputs into u_egress.lane_data).
+  The top's own sign-off reads these top paths as passing (+1.4 ps at
+  worst), and why the flat session reads them 20 ps worse has not been
+  found: the flat script's Liberty of the sequential cells (its
+  liberty/FF folder) and the mean clock arrival, which in the flat session
+  includes the lanes' registers, are the first things to compare.
+- the lanes are clocked 28 to 85 ps before the top's mean, so the lane
+  boundary's registers of lanes 1 and 3 are over the 50 ps port skew; the
+  top's tree does not yet balance the lanes' insertion (R10).
