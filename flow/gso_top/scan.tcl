@@ -2,28 +2,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set lane_chains 16
 
-# clock port behind a register, through clock gates and buffers
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {[$net getBTermCount] == 0} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      error "no driver on clock net [$net getName]"
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    set net [$input getNet]
-  }
-  return $net
-}
+source $::env(COMMON_DIR)/clock_root.tcl
 
 proc lockup {name clock_net data_net location} {
   set block [ord::get_db_block]

@@ -8,32 +8,7 @@
 # inversion changes.
 set sf_block [ord::get_db_block]
 
-# the clock port behind a clock pin, through clock gates and buffers
-proc sf_clock_root {iterm} {
-  set net [$iterm getNet]
-  while {[$net getBTermCount] == 0} {
-    set driver [sf_driver $net]
-    if {$driver eq ""} {
-      error "scan fix: no driver on clock net [$net getName]"
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    set net [$input getNet]
-  }
-  return $net
-}
-
-proc sf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source $::env(COMMON_DIR)/clock_root.tcl
 
 proc sf_register {inst} {
   return [regexp {^(SDFH|DFF|DLL|ASYNC)} [[$inst getMaster] getName]]
@@ -46,7 +21,7 @@ proc sf_crossing {inst} {
   if {[regexp {(^|\.)\w*sync\w*\.stage1(\W|$)} [$inst getName]]} {
     return 1
   }
-  set own [sf_clock_root [$inst findITerm CLK]]
+  set own [clock_root [$inst findITerm CLK]]
   set pending [list [[$inst findITerm D] getNet]]
   set seen [dict create]
   while {[llength $pending] > 0} {
@@ -55,13 +30,13 @@ proc sf_crossing {inst} {
       continue
     }
     dict set seen [$net getName] 1
-    set driver [sf_driver $net]
+    set driver [clock_driver $net]
     if {$driver eq ""} {
       continue
     }
     set source [$driver getInst]
     if {[sf_register $source]} {
-      if {[sf_clock_root [$source findITerm CLK]] ne $own} {
+      if {[clock_root [$source findITerm CLK]] ne $own} {
         return 1
       }
       continue
@@ -87,7 +62,7 @@ foreach lockup [$sf_block getInsts] {
   incr sf_checked
   set d_pin [$lockup findITerm D]
   set last_net [$d_pin getNet]
-  set last [[sf_driver $last_net] getInst]
+  set last [[clock_driver $last_net] getInst]
   if {![string match SDFH* [[$last getMaster] getName]] || ![sf_crossing $last]} {
     continue
   }
@@ -96,9 +71,9 @@ foreach lockup [$sf_block getInsts] {
   set first $last
   while 1 {
     set into [[$first findITerm SI] getNet]
-    set previous [sf_driver $into]
+    set previous [clock_driver $into]
     if {$previous eq "" || ![string match SDFH* [[[$previous getInst] getMaster] getName]] ||
-        [sf_clock_root [[$previous getInst] findITerm CLK]] ne [sf_clock_root [$last findITerm CLK]]} {
+        [clock_root [[$previous getInst] findITerm CLK]] ne [clock_root [$last findITerm CLK]]} {
       error "scan fix: no flop of [$last getName]'s clock ahead of [$first getName] can end the segment"
     }
     set previous [$previous getInst]
