@@ -349,5 +349,34 @@ try    what happened                                    change
        beside a CI dry run and the lane's route)
 3      stopped at once: the clock fix lost the          the name is braced within its list entry
        brackets of its port register's name
-4      running when this record was written             
+4      finished: 62 slew violations found, 11 cells     see below
+       resized, 8 buffers in 54 nets, one more lockup
+       latch moved beside its leaf buffer; 101 cells
+       changed, 669 nets rerouted; incremental route
+       62 minutes with no DRT-1231 (2,477 violations,
+       208, then 7, 3, 1); GDS written
 =====  ==============================================  ===============================================
+
+The second round's layout read in ``signoff run --only
+grid,electrical,clocks,slack,ir`` (trial toml pointed at eco2, out folder
+trial/top_eco2):
+
+::
+
+  PASS  grid         7 of 7 items passed
+  FAIL  electrical   fail slew/func/SS: 47 pins over; worst _33413_/B 0.4051 ns (at most 0.32), wire19264/Y 0.3894 ns (at most 0.32)
+  FAIL  slack        fail hold/capture/FF: -0.002825 ns (at least 0), scan_en to u_reg_port.u_core.cap_address[3]$_DFFE_PP_/SE; 5 of 22747 endpoints miss
+  PASS  ir           2 of 2 items passed (sources at the 180 bump points of each rail)
+
+The rail fix's via arrays join the first row to VSS (grid passes; its final
+report read VSS in one piece), and with VSS whole the drop check passes on
+both rails. The router's marker is unchanged: the short at
+lane 2's pin ct_data[77] stays with M7 blocked above it, so the M6 shape
+inside the lane does not come from a via dropped from M7; where it comes
+from is for the next run to read from the route. repair_design cleared the
+scan port buffers' nets, but 47 other pins are now over the limit, led by a
+"wire" buffer that the repair itself added: the incremental route gave those
+nets other wires than its estimate. The capture hold miss (-2.8 ps at FF on
+scan_en into reg_clk registers' scan enables, 5 endpoints) is new in this
+round. The second round is therefore not the final layout; sign-off run 1
+stays on the first round's.

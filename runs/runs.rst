@@ -34,6 +34,7 @@ top partial s-o 3    9b4cfe8   signoff --only   +23.3       n/a       -43.6   n/
 top ECO 1            9b4cfe8   final (GDS)      -22.6       n/a       +5.0    n/a       1          661 cells changed, full route    gso_top_route.rst
 lane channel trial   9b4cfe8   detailed route   -3.3        n/a       +0.6    0         0          49.5% after CTS; drop 0.309%     gso_lane_route.rst
 top sign-off 1       8891a2e   signoff run      +20.1       n/a       +1.4    n/a       1          5,561 um2 of cells, 172.7 mW     gso_top_signoff.rst
+top ECO 2            dd41c3b   final (GDS)      n/a         n/a       -2.8    n/a       1          grid and ir pass; 47 slew pins   gso_top_route.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
@@ -47,4 +48,6 @@ of 7e3b9b1 read with the SDC of 9b4cfe8 (out folder trial/top_base_sdc3). "top E
 SDC's slack that the second ECO round read at its start (the first round's
 extracted layout); its final report stopped on the VSS drop, and its GDS was
 then streamed from its database. "lane channel trial" is the routed lane
-before its ECO, from a work folder of its own.
+before its ECO, from a work folder of its own. "top ECO 2" gives sign-off's
+hold at FF in capture from a run of five checks on that layout (trial/top_eco2);
+its ECO files are those of dd41c3b.
