@@ -367,10 +367,12 @@ trial/top_eco2):
   FAIL  electrical   fail slew/func/SS: 47 pins over; worst _33413_/B 0.4051 ns (at most 0.32), wire19264/Y 0.3894 ns (at most 0.32)
   FAIL  slack        fail hold/capture/FF: -0.002825 ns (at least 0), scan_en to u_reg_port.u_core.cap_address[3]$_DFFE_PP_/SE; 5 of 22747 endpoints miss
   PASS  ir           2 of 2 items passed (sources at the 180 bump points of each rail)
+  PASS  clocks       44 of 44 items passed
 
 The rail fix's via arrays join the first row to VSS (grid passes; its final
 report read VSS in one piece), and with VSS whole the drop check passes on
-both rails. The router's marker is unchanged: the short at
+both rails. The clock fix's move of scan_lockup_15_lane beside its leaf
+buffer clears the last clock-pin slew miss (clocks passes). The router's marker is unchanged: the short at
 lane 2's pin ct_data[77] stays with M7 blocked above it, so the M6 shape
 inside the lane does not come from a via dropped from M7; where it comes
 from is for the next run to read from the route. repair_design cleared the

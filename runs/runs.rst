@@ -34,7 +34,7 @@ top partial s-o 3    9b4cfe8   signoff --only   +23.3       n/a       -43.6   n/
 top ECO 1            9b4cfe8   final (GDS)      -22.6       n/a       +5.0    n/a       1          661 cells changed, full route    gso_top_route.rst
 lane channel trial   9b4cfe8   detailed route   -3.3        n/a       +0.6    0         0          49.5% after CTS; drop 0.309%     gso_lane_route.rst
 top sign-off 1       8891a2e   signoff run      +20.1       n/a       +1.4    n/a       1          5,561 um2 of cells, 172.7 mW     gso_top_signoff.rst
-top ECO 2            dd41c3b   final (GDS)      n/a         n/a       -2.8    n/a       1          grid and ir pass; 47 slew pins   gso_top_route.rst
+top ECO 2            dd41c3b   final (GDS)      n/a         n/a       -2.8    n/a       1          grid, ir, clocks pass; 47 slew   gso_top_route.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were

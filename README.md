@@ -23,8 +23,8 @@ lvs and ir (the first row's VSS M1 rails on the die's edge), routing (one
 short at a lane pin), electrical (scan port buffers' slew), clocks (one
 lockup latch's clock slew), equiv (the lanes' scan inputs, since fixed in the
 configuration), rtl (registers of the RTL without a partner) and levels. A
-second ECO round (make top-eco2) joins the first row to VSS (grid and ir pass
-on it) but keeps the short, leaves 47 other pins over the slew limit and
+second ECO round (make top-eco2) joins the first row to VSS and clears the
+clock pin (grid, ir and clocks pass on it) but keeps the short, leaves 47 other pins over the slew limit and
 misses capture hold by 2.8 ps at FF, so the first round stays the final
 layout (runs/gso_top_route.rst). Every open item stands in signoff/pending. The RTL is frozen
 at commit dbf1eed (Moroni-GSO specification, section RTL freeze).
