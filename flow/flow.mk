@@ -279,18 +279,20 @@ TOP_FINAL_VARIANT = eco
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/gso_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/gso_top/$(TOP_FINAL_VARIANT)
 
-# Clock pins over the slew limit, far from their leaf buffer, move to a nearer
-# one first (flow/gso_top/clock_fix.tcl). Incremental routes that kept the
+# Clock edits first (flow/gso_top/clock_fix.tcl: a repeater on the stage3
+# branch's late leaf group, clock pins over the slew limit moved to a nearer
+# leaf, supply pins of do-not-touch cells joined), then slew and capacitance
+# repair with a margin (flow/gso_top/eco_repair.tcl). Incremental routes that kept the
 # other nets' wires stopped three times on DRT-1231, so every signal net is
 # routed again, at the detailed route's thread count and round limit. The hold
 # margin allows for the new parasitics.
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl flow/gso_top/clock_fix.tcl \
-    constraints/gso_top.sdc
+    flow/gso_top/eco_repair.tcl constraints/gso_top.sdc
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 	ECO_SOURCE_DIR=$(TOP_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
-	  ECO_PRE_TCL=$(CURDIR)/flow/gso_top/clock_fix.tcl ECO_SCAN_PORT_BUFFERS=0 ECO_REROUTE_ALL=1 ECO_ROUTE_END_ITER=12 \
+	  ECO_PRE_TCL="$(CURDIR)/flow/gso_top/clock_fix.tcl $(CURDIR)/flow/gso_top/eco_repair.tcl" ECO_SCAN_PORT_BUFFERS=0 ECO_REROUTE_ALL=1 ECO_ROUTE_END_ITER=12 \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco >/dev/null
 	grep -h -E "^eco:|^clock fix|worst slack" $(TOP_ECO_LOGS)/6_eco.log
