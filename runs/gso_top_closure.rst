@@ -110,3 +110,64 @@ the one that judges the drop.
 The picture (runs/gso_top_grt.png) is the global-route database drawn by
 scripts/layout_picture.py with M8 and M9 hidden. KLayout again made dummy
 macros for the lanes, so they show only as the top's straps over them.
+
+Checks on the routed top before its ECO
+---------------------------------------
+
+Two partial sign-off runs read the routed top (base/6_final.odb) before its
+ECO, each with a copy of the top's configuration whose [files] name that
+database (out folders trial/base_clocks and trial/base_misc; partial runs,
+nothing written to runs/signoff.csv):
+
+===========  ======  ===============================================================
+check        result  what it read
+===========  ======  ===============================================================
+clocks       fail    38 of 44: port skew in func and mbist at SS, TT and FF, one
+                     port register of 516, u_flow_state.stage3_key[185] at 521.5 ps
+                     against a mean of 442.2 ps at SS (79.3 ps, at most 50)
+grid         fail    6 of 7: 24 supply pins of the lanes' clock delay buffers on
+                     no net
+crossings    fail    9 of 13: u_mbist.mbist_hold to u_tap.u_busy_sync.stage1 not
+                     listed, and the entry's u_mbist.mbist_busy matches nothing
+electrical   fail    13 of 25: 122 pins over the 320 ps slew limit at SS (worst
+                     _26431_/Y, 422 ps), 32 at TT, 34 at FF
+rtl          pass    7 of 7
+equiv        pass    6 of 6
+structure    pass    7 of 7
+macros       pass    15 of 15
+placement    pass    4 of 4
+===========  ======  ===============================================================
+
+Causes, each read from the database:
+
+- stage3_key[185] heads scan chain 35, so scan_in[35] makes it a port
+  register in every mode. It sits behind one of five leaf buffers (leaves 0,
+  1, 2, 3 and 26 of u_flow_state.stage3_clk, at x = 140.8 to 146.1 um)
+  that clkbuf_1_0_0_u_flow_state.stage3_clk feeds from (223.9, 79.2) um, on
+  the far side of the two key SRAMs. The routed wire goes round the SRAMs,
+  south of them along y = 30.7 um on M4 (about 156 um), so those leaves read
+  344 to 352 ps of input slew at the slow corner and put out their clock at
+  557 to 560 ps, against 428 to 490 ps for the branch's other 22 leaves.
+- The clock stage marks the lanes' delay buffers do-not-touch before its
+  global_connect, and global_connect skips do-not-touch cells (ODB-0383,
+  reproduced on the routed database; with the mark cleared it connects them).
+- mbist_top sets and clears mbist_busy and mbist_hold together; synthesis
+  keeps one flop for both, which the rebuilt synthesis names mbist_hold.
+- The flow's extraction read 86 slew misses where sign-off's reads 122.
+
+The ECO stage's first run on this route (hooks of 38b36cc) was stopped in
+its detailed route's fourth round (842 violations after round 2), since its
+result would have kept all four. The ECO's hooks now mend them
+(flow/gso_top/clock_fix.tcl, flow/gso_top/eco_repair.tcl):
+
+- a repeater of the driver's size (BUFx24) at (194.0, 30.7) um, the middle of
+  that route, in the channel south of the SRAMs, drives the five leaves; the
+  hook stops if the leaves are not on that driver or their slew is under
+  200 ps. Its new wires carry pi models and Elmore delays over their
+  Manhattan length with M5's figures for the repairs that follow: the five
+  leaves then put out their clock at 459.8 to 465.2 ps against the branch's
+  median of 457.1 ps, on that estimate;
+- the supply pins of do-not-touch cells are joined (12 cells);
+- repair_design runs first with a 20% slew and capacitance margin.
+
+The synchroniser entry in the top's configuration names mbist_hold.
