@@ -171,3 +171,50 @@ result would have kept all four. The ECO's hooks now mend them
 - repair_design runs first with a 20% slew and capacitance margin.
 
 The synchroniser entry in the top's configuration names mbist_hold.
+
+Top ECO 2 (first round, make top-eco of 6edd2f2)
+-------------------------------------------------
+
+The ECO stage with those hooks ran from the routed top in 90 minutes at
+11 threads (peak 25.9 GB): 356 slew misses repaired with the margin (164
+cells resized, 95 buffers), 803 hold buffers to +10.0 ps in the flow's
+view, 1,067 cells changed and every signal net routed again from the
+guides, with no violation after the sixth round::
+
+  [INFO DRT-0199]   Number of violations = 12635.     (round 0)
+  [INFO DRT-0199]   Number of violations = 1457.
+  [INFO DRT-0199]   Number of violations = 816.
+  [INFO DRT-0199]   Number of violations = 16.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Its final report (flow SDC, extracted) reads setup -69.6 ps from core_rst_n
+into u_reg_port.u_core.g_stage[1].word_q[18], behind wire14386, an
+HB1xp67 that drives 22.8 fF at 436 ps of slew; -39.8 ps into
+u_ingress.ingress_keep[15]; hold -28.3 ps at FF at stage3_key[159]; 106
+slew and 9 capacitance misses, most on the round's wire buffers. Of those,
+77 are HB1xp67: eco.tcl reads the database itself rather than through ORFS's
+stage scripts, and so never set the flow's dont-use list, which bars every
+*xp* cell. The repeater's wires read slower than their estimate: at FF the
+stage3 leaves take 342.5 ps at their inputs against 255 ps for the key1
+branch that launches into them.
+
+Top sign-off run 2 (whole, --record, on this layout) read: grid 7 of 7, ir
+2 of 2, lvs 7 of 7, routing 6 of 6, equiv 6 of 6, power 5 of 5, macros,
+parasitics, corners, sdc, constrained, exceptions, bench, coverage and
+gatesim pass. It fails
+
+- slack, 74 of 84: hold -34.1 ps at FF (mbist_rdata_key1[159] to
+  stage3_key[159], 13 endpoints, in every mode), setup -47.9 ps in func
+  and mbist at SS on in_tkeep[15] (4 endpoints);
+- electrical, 5 of 25: 106 pins over the slew limit at SS (worst 627 ps at
+  u_flow_state.dsc_west_key[23]/D, behind wire14461) and 9 to 11 over the
+  capacitance limit;
+- crossings, 12 of 13: u_reg_port.u_front.u_ack_sync.stage1 feeds
+  scan_lockup_48_1 besides its second stage. The stitching changes clock
+  once in a chain through a lockup latch and checked only the chain's last
+  flop for a first stage; chain 48's last reg_clk flop is that first stage;
+- clocks, 38 of 44: port skew 74.4 ps at SS on stage3_key[185] (516.0 ps
+  against a mean of 441.6 ps): the repeater gained 5 ps of the 79.3.
+
+The flow's view with the extracted parasitics at both corners gave the same
+hold (-34.05 ps) as sign-off.

@@ -47,6 +47,10 @@ top clock tree 6     da1d9f8   clock tree       n/a         n/a       n/a     n/
 top clock tree 7     55a3c93   clock tree       -65.0       -4,052    +5.0    n/a       n/a        31,882 cells, 71.8%              gso_top_closure.rst
 top global route 2   55a3c93   global route     -108.3      -7,713    -44.7   0         n/a        34,092 cells                     gso_top_closure.rst
 top route 2          55a3c93   detailed route   n/a         n/a       n/a     n/a       0          67 min at 11 threads, 24.5 GB    gso_top_closure.rst
+top ECO 1            38b36cc   detailed route   -50.8       n/a       -51.6   n/a       842        stopped after route round 2      gso_top_closure.rst
+top ECO 2            6edd2f2   final (GDS)      -69.6       -3,736.5  -28.3   n/a       0          1,067 cells, 803 hold buffers    gso_top_closure.rst
+top sign-off 2       6edd2f2   signoff run      -47.9       n/a       -34.1   n/a       0          fails 4 checks, drc to come      gso_top_closure.rst
+top ECO 3            3ca6681   detailed route   -76.8       n/a       -34.1   n/a       n/a        277 cells, 138 hold buffers      gso_top_closure.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
@@ -67,4 +71,10 @@ its ECO files are those of dd41c3b.
 "top clock tree 6" and "7" ran the clock tree files then in the working
 tree, which landed in 51f09cc (clock_prepare.tcl) and 55a3c93 (clock.tcl,
 whose last edit landed while tree 7 ran); tree 6 kept the SRAMs off the
-tree and stopped in legalization.
+tree and stopped in legalization. "top ECO 1" and "top ECO 3" give the flow
+SDC's slack that the round read at its start (the extracted layout before
+it, both corners); ECO 1 was stopped in its route, since its hooks left the
+faults that checks on the routed top had found. "top ECO 2" gives its own
+final report (flow SDC), "top sign-off 2" sign-off's worst setup (func and
+mbist at SS) and hold (FF). "top ECO 3" is the second ECO round
+(variant eco2) with the hooks of 3ca6681.
