@@ -8,10 +8,10 @@ with the change that it led to. Rows R1 to R11 come from the first review
 and rows S1 to S6 from the second, made on the trial netlist. The design in
 the Moroni-GSO specification holds all their fixes.
 
-Rows C1 to C14 are the faults that the layout and sign-off runs of closure
+Rows C1 to C19 are the faults that the layout and sign-off runs of closure
 found, kept in the same form. They were not found by a review. Each names
-the run that showed it. The runs of C1 to C13 are recorded in runs/, and C14
-was found when the unit benches were built again for this table.
+the run that showed it. The runs of C1 to C13 and C15 to C19 are recorded in
+runs/, and C14 was found when the unit benches were built again for this table.
 
 A finding is high when wrong data, a reused nonce or a lost datagram reaches
 the ports, or when the block cannot be built, and medium when a target or a
@@ -446,3 +446,61 @@ Findings of closure
        commit edge, no last-write bypass, no write-back bypass) each fail it.
      - make unit (flow_state, seeds 1 and 2), fixed
      - open
+   * - C15
+     - The stage3 clock branch's first-level buffer east of the key SRAMs
+       feeds five leaf buffers on their west side; the routed wire runs
+       round the SRAMs (about 156 um on M4 and M5), the leaves read 344 to
+       352 ps of input slew at SS and clock their registers about 100 ps
+       after the branch's others. Hold at stage3_key missed at FF, and
+       stage3_key[185], head of scan chain 35, stood 79.3 ps after the port
+       registers' mean against 50 ps.
+     - medium
+     - First ECO round: a repeater at the middle of that route; it gained
+       5 ps (74.4 ps in top sign-off run 2). Second round: hold repaired on
+       the extracted layout. Third round: chain 35 starts on an
+       earlier-clocked flop. The tree itself is to be mended when the top
+       is next rebuilt.
+     - sign-off's clocks and slack checks (trial/base_clocks, top sign-off
+       run 2)
+     - open
+   * - C16
+     - The tree stage marks the lanes' clock delay buffers do-not-touch
+       before its global_connect, which skips such cells (ODB-0383): 24
+       supply pins on no net in the routed top.
+     - medium
+     - The first ECO round joins the supply pins of do-not-touch cells.
+     - sign-off's grid check: fails on the routed top (trial/base_misc),
+       7 of 7 in top sign-off run 2
+     - fixed in the ECO
+   * - C17
+     - eco.tcl reads the database itself, so the ECO's repairs ran without
+       the flow's dont-use list: 77 wire buffers of the first top round are
+       HB1xp67, and 106 pins were over the slew limit after its reroute.
+       The lane's ECO has the same gap (537 HB4xp67 hold buffers, signed in
+       lane sign-off 4).
+     - medium
+     - The top's second and third rounds set the list in their hooks.
+       eco.tcl itself is to set it when the lane is next rebuilt.
+     - sign-off's electrical check (top sign-off run 2)
+     - open
+   * - C18
+     - The top stitching checks only a chain's last flop for a
+       synchronizer's first stage. Chain 48's last reg_clk flop before its
+       lockup latch is u_reg_port.u_front.u_ack_sync.stage1, which then
+       feeds the latch besides its second stage.
+     - medium
+     - The second ECO round moves that first stage before its own second
+       stage. The stitching is to check each clock change when the top is
+       next rebuilt.
+     - sign-off's crossings check (top sign-off run 2)
+     - open
+   * - C19
+     - mbist_top's mbist_busy and mbist_hold are set and cleared together;
+       synthesis keeps one flop for both, which the rebuilt synthesis names
+       mbist_hold, so the crossing entry that named mbist_busy matched
+       nothing.
+     - medium
+     - The top's sign-off configuration names mbist_hold, with the reason.
+     - sign-off's crossings check (trial/base_misc; top sign-off run 2
+       passes that entry)
+     - fixed in the configuration

@@ -218,3 +218,80 @@ gatesim pass. It fails
 
 The flow's view with the extracted parasitics at both corners gave the same
 hold (-34.05 ps) as sign-off.
+
+ECO rounds 2 and 3 (commit 3ca6681)
+-----------------------------------
+
+Two more ECO stages follow the first, each on the extracted layout of the
+round before it (make top-eco builds all three; the sign-off configuration
+reads the last, variant eco3, and another by -D variant=NAME):
+
+- round 2 (eco2, flow/gso_top/eco_round2.tcl): the flow's dont-use list, slew
+  and capacitance repair with a 20% margin, the first stage moved off
+  scan_lockup_48_1 (it now stands before its own second stage,
+  u_ack_sync.data_out), then eco.tcl's setup and hold repair, and only the
+  changed nets and their neighbours routed again;
+- round 3 (eco3, flow/gso_top/eco_round3.tcl): the same list, and a chain
+  head clocked more than 50 ps after the mean of the top's core_clk flops
+  (flow figures, slow corner) changes place with the nearest flop down its
+  chain clocked 50 ps earlier. On the first round's layout this starts
+  chain 35 on u_flow_state.mbist_rdata_key0[188] (469.8 ps) in place of
+  stage3_key[185] (556.9 ps, mean 473.0 ps); no other chain qualifies.
+
+Round 2 read setup -76.8 ps and hold -34.05 ps at its start, repaired 196
+slew misses (73 cells resized, 64 buffers), setup to the flow-only scan_en
+bound (-41.8 ps on reg_rdata[9]/SE) and hold to +10.0 ps with 138 hold
+buffers, and changed 277 cells. Its incremental route (1,437 nets, 944 of
+them neighbours) did not converge in the time left: 4,825 violations after
+round 0, 411 after round 1, and 7,034 at 80% of round 2, about 70 minutes
+in. It was stopped there, so neither round has a layout. A route that keeps
+every other net's wires may need the first round's approach (all signal
+wires removed) or a start from the guides of the changed nets only; that is
+for the next run.
+
+Two first attempts of round 2 were stopped by hand within minutes: one
+before the first stage's move was added, and one whose hook reused the name
+of a variable of eco.tcl (before), which made every cell count as changed.
+
+Own checks on the first ECO round
+---------------------------------
+
+Run on the layout of top sign-off run 2 (variant eco, TOP_FINAL set on make's
+command line), with the lane of lane sign-off 4:
+
+- make check-targets-top: 33 of 33 (3:2 outline, channels, keep-out, SLVT
+  4.1% of the cells, 1,424 of 34,993);
+- make scan-shift-top: SCAN PASS 64 chains, 338 to 340 flops, 130 lockup
+  latches (runs/scan_results.rst);
+- make mbist-sim: MBIST PASS 14 of 14 macros in 2,567 cycles, and the
+  planted stuck-at fault in lane 2's buffer B is reported for it alone
+  (runs/mbist_results.rst);
+- make fourstate-gates: FOURSTATE PASS (core released at 24.1 ns, flow table
+  ready at 322.5 ns).
+
+These are not of the final top, whose later ECO rounds have no layout yet.
+
+Flat timing on the first ECO round
+----------------------------------
+
+make flat-timing and make clock-check read the netlists and sign-off's
+parasitics of top sign-off run 2 and lane sign-off 4 (both fail)::
+
+  func SS:  setup  WNS     -36.8 ps   hold   WNS      -5.8 ps
+  func FF:  setup  WNS     238.3 ps   hold   WNS     -34.1 ps
+  lane core_clk (ps)            at pin  insertion  mean less top mean
+    u_lane0                      141.3      135.1              -19.3
+    u_lane1                      117.7      136.5              -41.5
+    u_lane2                      153.3      133.8               -8.6
+    u_lane3                      135.9      136.6              -23.2
+  port-register skew (ps)         mean    worst    limit  register
+    top_ports core_clk            295.7     70.9       50  u_flow_state.stage3_key[185]$_DFF_P_
+    u_lane1/boundary core_clk     288.8     47.7       50  u_lane1/scan_lockup_13
+
+The misses are the top's own: at FF flat hold equals sign-off's -34.1 ps
+(stage3_key); at SS flat reads -5.8 ps where sign-off's hold passes. Every
+path across a lane boundary meets, with at least 167.8 ps of setup and
+45.3 ps of hold. The lane scan-input exception holds flat (setup 394.8 ps in
+shift and capture at SS). Lane 1's registers sit 41.5 ps before the top's
+mean although its pin was balanced to due on placement estimates; that
+difference, like the 23 ps of lanes 0 and 1 seen before, is not explained.

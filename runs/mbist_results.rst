@@ -132,6 +132,18 @@ failed:
 
 A netlist that does not exist ends in ``MBIST FAIL ... does not exist``.
 
+Rebuilt top, first ECO round
+----------------------------
+
+make mbist-sim with TOP_FINAL set to the rebuilt top's first ECO round (top
+ECO 2, commit 6edd2f2) and the lane of lane sign-off 4::
+
+  clean run: MBIST_STATUS 0a070001, 2567 cycles; done 2960.0 ns after the start's Update-DR, 13 polls; 4050.0 ns simulated in 300 s
+  fault run: MBIST_STATUS 0a070081, 2567 cycles; done 2960.0 ns after the start's Update-DR, 13 polls; 4050.0 ns simulated in 293 s
+  MBIST PASS 14 of 14 macros in 2567 cycles; the stuck-at fault in lane 2 buffer B is reported for it alone
+
+The later ECO rounds have no layout yet, so this run is not of the final top.
+
 Not checked
 -----------
 

@@ -81,6 +81,21 @@ Lines from the reports:
 The top's result is the same as in its sign-off record (runs/gso_top_signoff.rst),
 which read the same layout from its database.
 
+Rebuilt top, first ECO round
+----------------------------
+
+make scan-shift-top with TOP_FINAL set to the rebuilt top's first ECO round
+(top ECO 2, commit 6edd2f2, the layout of top sign-off run 2) and the lane of
+lane sign-off 4::
+
+  chain 0: 338 flops (gso_top 102 + u_lane0 236), 2 lockup latches, not inverting, PASS
+  scan: gso_top, 64 chains, 21727 of 21727 scan flops traced, 338 to 340 flops a chain (99.4% of the longest), 130 lockup latches, 744 shift cycles at 100 MHz
+  SCAN PASS 64 chains
+
+The later ECO rounds reorder two places in chains 48 and 35
+(runs/gso_top_closure.rst); they have no layout yet, so this run is not of
+the final top.
+
 Not checked
 -----------
 
