@@ -295,3 +295,8 @@ path across a lane boundary meets, with at least 167.8 ps of setup and
 shift and capture at SS). Lane 1's registers sit 41.5 ps before the top's
 mean although its pin was balanced to due on placement estimates; that
 difference, like the 23 ps of lanes 0 and 1 seen before, is not explained.
+
+The picture runs/gso_top_eco2.png is that layout's DEF drawn by
+scripts/layout_picture.py with the technology, cell, SRAM and lane LEFs
+(M8 and M9 hidden), so the lanes now show with their obstructions rather
+than as dummy macros.

@@ -14,6 +14,14 @@ The lane picture is run lane ECO 3 (commit 19da3f9), drawn by
 scripts/layout_picture.py from that layout's DEF. The channel between the two
 buffer SRAMs (upper left) holds no rows.
 
+![gso_top after its first ECO round](runs/gso_top_eco2.png)
+
+The top picture is run top ECO 2 (commit 6edd2f2, the layout of top sign-off
+run 2, not signed off), drawn by scripts/layout_picture.py from its DEF with
+the lane's LEF, so the four lanes show with their M1 to M6 obstructions at
+the corners; M8 and M9 are hidden. The keep-out is the crossed square at the
+top edge, the six flow-state SRAMs sit in the middle column.
+
 The design is **not signed off**. The lane is signed off: lane sign-off 4
 (commit bd99282, runs/gso_lane_closure.rst) gives SIGNOFF PASS with 28 checks
 on the lane rebuilt by the committed flow (make lane-eco lane-abstract) with
