@@ -91,7 +91,7 @@ package rumur.
 | `.ci/run` | the CI test: `make -j3 ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its checks; `signoff run --early` at both levels; the floorplan check |
 | `make lane-place`, `make top-place` | the flow of one level through detailed placement |
-| `make lane-final`, `make lane-eco`, `make top-final`, `make top-eco` | routing, fill, final report and GDS; the ECO on each level's routed database |
+| `make lane-final`, `make lane-eco`, `make top-final`, `make top-eco` | routing, fill, final report and GDS; the ECO on each level's routed database (the top's three ECO rounds, each on the extracted layout of the one before) |
 | `make lane-abstract` | the lane's LEF and Liberty views, one corner a session |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order of both levels in build/handoff |
 | `make signoff` | every level to GDS, `signoff run` at the lane and the top, and the project's own checks below |
