@@ -36,7 +36,7 @@ equiv, rtl, power, bench, coverage, mutants and gatesim, and fails slack
 (hold -34.1 ps at FF, setup -47.9 ps at SS), electrical (106 slew misses),
 crossings (one synchronizer's first stage before a lockup latch) and clocks
 (one scan chain head 74.4 ps after the port registers' mean). The second and
-third ECO rounds in the flow (commit 3ca6681) mend each of them; the second
+third ECO rounds in the flow (commit 3ca6681) are written to mend each of them; the second
 round's incremental route was stopped unfinished at the end of this
 session's time, so neither round has a layout or a sign-off run yet, and
 make signoff from a clean checkout has not run. Every open item stands in
