@@ -275,7 +275,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gd
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/gso_top/base
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gso_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/gso_top/eco
-TOP_FINAL_VARIANT = eco3
+TOP_FINAL_VARIANT = eco2
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/gso_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/gso_top/$(TOP_FINAL_VARIANT)
 
@@ -304,50 +304,33 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(LANE_VIEWS)/gso
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
 # Second ECO round, on the first round's extracted layout
-# (flow/gso_top/eco_round2.tcl): the flow's dont-use list, slew and
-# capacitance with a margin, setup and hold, and only the changed nets and
-# their neighbours routed again, with the first round's wires kept.
+# (flow/gso_top/eco_round2.tcl, then flow/gso_top/eco_scan_heads.tcl): the
+# flow's dont-use list, slew and capacitance with a margin, a synchronizer's
+# first stage moved off a lockup latch, scan chain heads on late leaves moved
+# down their chains, then setup and hold. An incremental route that kept the
+# first round's wires did not converge (4,825, 411, then 7,034 violations in
+# its third round after 70 minutes), so every signal net is routed again from
+# the guides, as in the first round, and the hold margin allows for the new
+# wires.
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/gso_top/eco2
 TOP_ECO2_LOGS = $(TOP_WORK)/logs/asap7/gso_top/eco2
-$(TOP_ECO2_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/common/eco.tcl flow/gso_top/eco_round2.tcl flow/common/clock_root.tcl \
-    constraints/gso_top.sdc
+$(TOP_ECO2_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/common/eco.tcl flow/gso_top/eco_round2.tcl \
+    flow/gso_top/eco_scan_heads.tcl flow/common/clock_root.tcl constraints/gso_top.sdc
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 	ECO_SOURCE_DIR=$(TOP_ECO_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/gso_top/eco/6_eco_drc.rpt \
-	  ECO_PRE_TCL=$(CURDIR)/flow/gso_top/eco_round2.tcl ECO_SCAN_PORT_BUFFERS=0 ECO_REROUTE_ALL=0 ECO_ROUTE_END_ITER=12 \
+	  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/gso_top/eco/6_eco_drc.rpt \
+	  ECO_PRE_TCL="$(CURDIR)/flow/gso_top/eco_round2.tcl $(CURDIR)/flow/gso_top/eco_scan_heads.tcl" \
+	  ECO_SCAN_PORT_BUFFERS=0 ECO_REROUTE_ALL=1 ECO_ROUTE_END_ITER=12 \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=eco2 run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco >/dev/null
-	grep -h -E "^eco:|worst slack" $(TOP_ECO2_LOGS)/6_eco.log
+	grep -h -E "^eco:|^scan order|^scan heads|worst slack" $(TOP_ECO2_LOGS)/6_eco.log
 
 $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report
 
 $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gds
 	$(TOP_ORFS) FLOW_VARIANT=eco2 do-gds
-
-# Third ECO round, on the second round's extracted layout
-# (flow/gso_top/eco_round3.tcl): a scan chain head on a late leaf changes
-# place with an earlier-clocked flop of its chain, then the same repairs and
-# an incremental route.
-TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/gso_top/eco3
-TOP_ECO3_LOGS = $(TOP_WORK)/logs/asap7/gso_top/eco3
-$(TOP_ECO3_RESULTS)/6_1_fill.odb: $(TOP_ECO2_RESULTS)/6_final.odb flow/common/eco.tcl flow/gso_top/eco_round3.tcl flow/common/clock_root.tcl \
-    constraints/gso_top.sdc
-	mkdir -p $(@D)
-	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
-	ECO_SOURCE_DIR=$(TOP_ECO2_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/gso_top/eco2/6_eco_drc.rpt \
-	  ECO_PRE_TCL=$(CURDIR)/flow/gso_top/eco_round3.tcl ECO_SCAN_PORT_BUFFERS=0 ECO_REROUTE_ALL=0 ECO_ROUTE_END_ITER=12 \
-	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=eco3 run \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco >/dev/null
-	grep -h -E "^eco:|^scan heads|worst slack" $(TOP_ECO3_LOGS)/6_eco.log
-
-$(TOP_ECO3_RESULTS)/6_final.odb: $(TOP_ECO3_RESULTS)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_final.sdc do-6_report
-
-$(TOP_ECO3_RESULTS)/6_final.gds: $(TOP_ECO3_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gds
-	$(TOP_ORFS) FLOW_VARIANT=eco3 do-gds
 
 top-eco: $(TOP_FINAL_RESULTS)/6_final.gds
 

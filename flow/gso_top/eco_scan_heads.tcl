@@ -1,7 +1,6 @@
-# Third ECO round on the routed top, on the second round's extracted layout.
-# Its repairs keep to the flow's dont-use list, as the second round's do
-# (flow/gso_top/eco_round2.tcl), and only the nets that change are routed
-# again.
+# Scan chain heads, in the second ECO round on the routed top, after
+# flow/gso_top/eco_round2.tcl (whose names r2_* it shares). Its repairs keep
+# to the flow's dont-use list, as that round's do.
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(COMMON_DIR)/clock_root.tcl
 set r2_block [ord::get_db_block]
