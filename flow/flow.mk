@@ -275,7 +275,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gd
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/gso_top/base
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gso_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/gso_top/eco
-TOP_FINAL_VARIANT = eco2
+TOP_FINAL_VARIANT = eco3
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/gso_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/gso_top/$(TOP_FINAL_VARIANT)
 
@@ -331,6 +331,31 @@ $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_1_fill.odb
 
 $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gds
 	$(TOP_ORFS) FLOW_VARIANT=eco2 do-gds
+
+# Third ECO round, on the second round's extracted layout
+# (flow/gso_top/eco_round3.tcl): slew and capacitance with a margin under the
+# flow's dont-use list, no setup or hold margin, and only the changed nets and
+# their neighbours routed again.
+TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/gso_top/eco3
+TOP_ECO3_LOGS = $(TOP_WORK)/logs/asap7/gso_top/eco3
+# a small round, routed at a thread count of its own beside a sign-off run
+TOP_ECO3_THREADS = 6
+$(TOP_ECO3_RESULTS)/6_1_fill.odb: $(TOP_ECO2_RESULTS)/6_final.odb flow/common/eco.tcl flow/gso_top/eco_round3.tcl \
+    constraints/gso_top.sdc
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+	ECO_SOURCE_DIR=$(TOP_ECO2_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
+	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/gso_top/eco2/6_eco_drc.rpt \
+	  ECO_PRE_TCL=$(CURDIR)/flow/gso_top/eco_round3.tcl ECO_SCAN_PORT_BUFFERS=0 ECO_REROUTE_ALL=0 ECO_ROUTE_END_ITER=12 \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ECO3_THREADS) FLOW_VARIANT=eco3 run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco >/dev/null
+	grep -h -E "^eco:|worst slack" $(TOP_ECO3_LOGS)/6_eco.log
+
+$(TOP_ECO3_RESULTS)/6_final.odb: $(TOP_ECO3_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_final.sdc do-6_report
+
+$(TOP_ECO3_RESULTS)/6_final.gds: $(TOP_ECO3_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gds
+	$(TOP_ORFS) FLOW_VARIANT=eco3 do-gds
 
 top-eco: $(TOP_FINAL_RESULTS)/6_final.gds
 

@@ -253,6 +253,59 @@ Two first attempts of round 2 were stopped by hand within minutes: one
 before the first stage's move was added, and one whose hook reused the name
 of a variable of eco.tcl (before), which made every cell count as changed.
 
+ECO round 2 with a full reroute (commit 63ea42f)
+------------------------------------------------
+
+The incremental route of round 2 had not converged, so round 2 was run again
+with every signal net's wires removed (ECO_REROUTE_ALL = 1, as in round 1),
+and round 3's chain-head move (flow/gso_top/eco_scan_heads.tcl) was folded
+into it, to save a route. Its margins were raised to 10 ps for setup and
+15 ps for hold, to allow for the new wires. From its log
+(build/gso_top/logs/asap7/gso_top/eco2/6_eco.log)::
+
+  worst slack max -76.75
+  worst slack min -34.05
+  [INFO RSZ-0034] Found 196 slew violations.
+  [INFO RSZ-0039] Resized 73 instances.
+  [INFO RSZ-0038] Inserted 64 buffers in 173 nets.
+  scan order: u_reg_port.u_front.u_ack_sync.stage1$_SDFF_PN0_ moved before u_reg_port.u_front.u_ack_sync.data_out$_SDFF_PN0_; scan_lockup_48_1 now follows the flop on _02685_
+  scan heads: chain 35 starts on u_flow_state.mbist_rdata_key0\[188\]$_DFF_P_ (469.8 ps) in place of u_flow_state.stage3_key\[185\]$_DFF_P_ (556.9 ps, mean 473.0)
+  [INFO RSZ-0046] Found 1414 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1494 hold buffers.
+  eco: 1633 cells changed, 8349 nets rerouted, 0 of them for the source's route violations
+  eco: every signal net's wires removed (29574 nets)
+
+The 15 ps hold margin took 1,494 hold buffers where 10 ps had taken 138.
+The detailed route took 72 minutes at 11 threads (peak 26.2 GB), with
+13,255, 1,502, 966, 20 and 0 violations after its rounds; the whole stage
+to GDS took 88 minutes. The flow's final report (flow SDC, both corners):
+setup -55.3 ps, only on the flow-only scan_en bound into reg_clk scan
+enables (99 endpoints), hold +8.0 ps, 2 pins over the slew limit.
+
+Top sign-off run 3 (whole, --record, commit 63ea42f, variant eco2, -j 8,
+51 minutes) gives SIGNOFF FAIL with 28 checks passed and one failed::
+
+  FAIL  electrical   21 of 25 items passed, 456 s
+        fail slew/func/SS: 2 pins over; worst _27143_/B 0.334 ns (at most 0.32), wire14408/Y 0.3316 ns (at most 0.32)
+  PASS  slack        84 of 84 items passed, 465 s
+  PASS  crossings    13 of 13 items passed, 495 s
+  PASS  clocks       44 of 44 items passed, 1152 s
+  PASS  drc          3 of 3 items passed, 3058 s
+  SIGNOFF FAIL gso_top (not signed off): 28 passed; failed: electrical
+
+- slack: setup +6.6 ps at SS in func and mbist
+  (u_reg_port.u_core.cap_address[8] to access_rdata[21]), hold +5.1 ps at FF
+  (mbist_rdata_key0[209] to stage3_key[209]) and +20.2 ps at SS;
+- clocks: port skew 38.4 ps at SS (at most 50), 34.2 at FF;
+- ir: VDD 1.52%, VSS 1.49% (at most 2%); power 172.5 mW; drc, lvs, routing,
+  equiv, rtl, mutants, gatesim, bench, coverage, macros and goals pass;
+- electrical: the slew misses of every mode at SS are two pins of one net,
+  the wire buffer wire14408 and its load _27143_/B, 14 ps over.
+
+So round 2 mended the hold miss (-34.1 to +5.1 ps), the setup miss
+(-47.9 to +6.6 ps), the crossing and the port skew (74.4 to 38.4 ps) of run 2,
+and 104 of its 106 slew misses.
+
 Own checks on the first ECO round
 ---------------------------------
 
