@@ -99,3 +99,21 @@ Mutant survivors 4, 102 and 104 are argued in the specification (Known
 weaknesses). The project's own checks on this layout: targets 3 of 3
 (utilization 52.4%, SLVT 19.0% of the cells, ratio 1.060) and the scan shift
 simulation (16 chains of 236 to 237 flops, SCAN PASS).
+
+Lane release run 1 (commit 63ea42f)
+-----------------------------------
+
+`signoff run signoff/gso_lane.toml --release -j 3` (out folder
+build/signoff/lane_release, 45 minutes) on the same lane layout and views as
+lane sign-off 4; nothing of the lane changed between bd99282 and 63ea42f.
+The release bars add nothing that fails, and no pending row names the lane::
+
+  PASS  lvs          7 of 7 items passed, 192 s
+  PASS  slack        72 of 72 items passed, 1326 s
+  PASS  drc          3 of 3 items passed, 2699 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... setup_slack_ns=0.021214 hold_slack_ns=0.004746 ... power_mw=27.998 ...
+  SIGNOFF PASS gso_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is not the release 1.0 run of the issue, which is to come on the
+release commit after one make signoff from a clean checkout.

@@ -144,6 +144,23 @@ ECO 2, commit 6edd2f2) and the lane of lane sign-off 4::
 
 The later ECO rounds have no layout yet, so this run is not of the final top.
 
+Final top
+---------
+
+make mbist-sim at commit 943adfd on the top's third ECO round (top ECO 5,
+the layout of top sign-off run 4) and the lane of lane sign-off 4::
+
+  macro              bit  clean  fault
+  lane 2 buffer B      7  pass   fail   (planted)
+  (the other 13 macros: pass in both runs)
+  clean run: MBIST_STATUS 0a070001, 2567 cycles; done 2960.0 ns after the start's Update-DR, 13 polls; 4050.0 ns simulated in 282 s
+  fault run: MBIST_STATUS 0a070081, 2567 cycles; done 2960.0 ns after the start's Update-DR, 13 polls; 4050.0 ns simulated in 276 s
+  fault run: STUCK_AT mbist_tb.dut.u_lane2.u_buffer_b.u_mem word 90 bit 37 at 0
+  MBIST PASS 14 of 14 macros in 2567 cycles; the stuck-at fault in lane 2 buffer B is reported for it alone
+
+The key bank 1 fault of the earlier section was not planted again on this
+netlist.
+
 Not checked
 -----------
 

@@ -51,6 +51,11 @@ top ECO 1            38b36cc   detailed route   -50.8       n/a       -51.6   n/
 top ECO 2            6edd2f2   final (GDS)      -69.6       -3,736.5  -28.3   n/a       0          1,067 cells, 803 hold buffers    gso_top_closure.rst
 top sign-off 2       6edd2f2   signoff run      -47.9       n/a       -34.1   n/a       0          fails 4 checks, drc to come      gso_top_closure.rst
 top ECO 3            3ca6681   detailed route   -76.8       n/a       -34.1   n/a       n/a        277 cells, 138 hold buffers      gso_top_closure.rst
+top ECO 4            63ea42f   final (GDS)      -55.3       -3,444.4  +8.0    n/a       0          1,633 cells, 1,494 hold buffers  gso_top_closure.rst
+top sign-off 3       63ea42f   signoff run      +6.6        n/a       +5.1    n/a       0          fails electrical only (2 slew)   gso_top_closure.rst
+lane release 1       63ea42f   signoff run      +21.2       0.0       +4.7    n/a       0          --release: SIGNOFF PASS, 29      gso_lane_closure.rst
+top ECO 5            943adfd   final (GDS)      -54.1       -3,169.2  +8.3    n/a       0          6 cells, incremental route       gso_top_closure.rst
+top sign-off 4       943adfd   signoff run      TBD         n/a       TBD     n/a       TBD        TBD                              gso_top_closure.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
@@ -78,3 +83,10 @@ faults that checks on the routed top had found. "top ECO 2" gives its own
 final report (flow SDC), "top sign-off 2" sign-off's worst setup (func and
 mbist at SS) and hold (FF). "top ECO 3" is the second ECO round
 (variant eco2) with the hooks of 3ca6681.
+"top ECO 4" is the second ECO round run again with every signal net routed
+from the guides and the chain-head move folded in (variant eco2), "top ECO 5"
+the third round (variant eco3); both give their own final report (flow SDC,
+whose worst setup is the flow-only scan_en bound). "top sign-off 3" and "top
+sign-off 4" give sign-off's worst setup (func and mbist at SS) and hold (FF).
+"lane release 1" is `signoff run signoff/gso_lane.toml --release` on the
+signed lane (its layout unchanged since lane sign-off 4).

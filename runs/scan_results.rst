@@ -96,6 +96,29 @@ The later ECO rounds reorder two places in chains 48 and 35
 (runs/gso_top_closure.rst); they have no layout yet, so this run is not of
 the final top.
 
+Final layouts
+-------------
+
+make scan-shift-lane on the lane of lane sign-off 4 (lane ECO 3, commit
+19da3f9), and make scan-shift-top on the top's third ECO round (top ECO 5,
+commit 943adfd, the layout of top sign-off run 4) with that lane inside,
+both run at commit 943adfd::
+
+  scan: gso_lane, 16 chains, 3791 of 3791 scan flops traced, 236 to 237 flops a chain (99.6% of the longest), 16 lockup latches, 538 shift cycles at 100 MHz
+  SCAN PASS 16 chains
+
+  chain 0: 338 flops (gso_top 102 + u_lane0 236), 2 lockup latches, not inverting, PASS
+  chain 35: 340 flops (gso_top 103 + u_lane2 237), 2 lockup latches, not inverting, PASS
+  chain 48: 338 flops (gso_top 102 + u_lane3 236), 3 lockup latches, not inverting, PASS
+  chain 63: 340 flops (gso_top 103 + u_lane3 237), 2 lockup latches, not inverting, PASS
+  scan: gso_top, 64 chains, 21727 of 21727 scan flops traced, 338 to 340 flops a chain (99.4% of the longest), 130 lockup latches, 744 shift cycles at 100 MHz
+  SCAN PASS 64 chains
+
+Chain 35 starts on u_flow_state.mbist_rdata_key0[188] and chain 48's
+synchronizer first stage stands before its own second stage (the second ECO
+round, runs/gso_top_closure.rst); both chains still shift through. The
+second round's layout (top sign-off run 3) gave the same lines.
+
 Not checked
 -----------
 
