@@ -8,9 +8,9 @@ with the change that it led to. Rows R1 to R11 come from the first review
 and rows S1 to S6 from the second, made on the trial netlist. The design in
 the Moroni-GSO specification holds all their fixes.
 
-Rows C1 to C19 are the faults that the layout and sign-off runs of closure
+Rows C1 to C20 are the faults that the layout and sign-off runs of closure
 found, kept in the same form. They were not found by a review. Each names
-the run that showed it. The runs of C1 to C13 and C15 to C19 are recorded in
+the run that showed it. The runs of C1 to C13 and C15 to C20 are recorded in
 runs/, and C14 was found when the unit benches were built again for this table.
 
 A finding is high when wrong data, a reused nonce or a lost datagram reaches
@@ -504,3 +504,20 @@ Findings of closure
      - sign-off's crossings check (trial/base_misc; top sign-off run 2
        passes that entry)
      - fixed in the configuration
+   * - C20
+     - Flat timing reads the top's input hold about 16 ps harsher than the
+       top's sign-off: each port budget counts from the register nearest
+       the mean clock arrival, and flat that mean takes in the lanes'
+       registers, which are clocked 8.8 to 40.0 ps before the top's mean at
+       FF (R10), while the top's sign-off sees the lanes as abstracts. On
+       the second ECO round flat hold misses by 1.3 ps at FF on in_tdata
+       into u_ingress.skid_data and by 3.6 ps in capture on scan_en into
+       stage3_key[137]/SE; the top's own hold passes there.
+     - medium
+     - Not mended: balancing each lane's clock pin to the top's mean (the
+       lanes' clock delay buffers in the tree stage) moves the flat mean to
+       the top's; that needs a new tree, so it waits for the top's next
+       rebuild.
+     - make flat-timing on top sign-off run 3 (runs/gso_top_closure.rst,
+       section Flat timing on the second ECO round)
+     - open

@@ -288,22 +288,22 @@ Clocks
    * - core_clk
      - 1.0 GHz
      - 100 MHz
-     - 90 to 509 ps
-     - 76 to 380 ps
+     - 155 to 511 ps
+     - 103 to 375 ps
    * - reg_clk
      - 200 MHz
      - 100 MHz
-     - 56 to 63 ps
-     - 37 to 42 ps
+     - 56 to 64 ps
+     - 37 to 43 ps
    * - tck
      - 50 MHz
      - 50 MHz
-     - 109 to 141 ps
-     - 79 to 97 ps
+     - 111 to 120 ps
+     - 80 to 88 ps
 
 The insertion delays are the shortest and longest clock tree paths in the
-Liberty views that ``make handoff`` wrote from the previous layouts, and the
-rebuilt top's views replace them. The three clocks are asynchronous to each
+Liberty views that ``make handoff`` wrote from the top's third ECO round
+(the layout of top sign-off run 4), one corner a session. The three clocks are asynchronous to each
 other in functional use, and the block synchronizes every crossing.
 Uncertainty is 30 ps for setup and 8 ps for hold on every clock.
 
@@ -320,16 +320,21 @@ at the fast corner in the views of lane sign-off 2). Each lane is fed from
 the clock port apart from the register tree, and buffers at its pin set its
 arrival at every corner. Lane and top registers are then clocked together,
 which keeps hold at the lane boundary from needing thousands of delay cells.
-The previous layouts did not meet this balance. Their lanes were 28 to 85 ps
-early against the top's mean, and two lanes' boundary registers exceeded the
-50 ps port-register skew (make flat-timing). The balance of the rebuilt top
-is to be measured.
+The balance is not exact. On the rebuilt top (flat timing on the layout of
+top sign-off run 3) the lanes' registers are 2.4 to 31.8 ps early against
+the top's mean at the slow corner and 8.8 to 40.0 ps at the fast corner,
+lane 1 the earliest; the boundary registers stay within the 50 ps
+port-register skew (45.9 ps at the worst, lane 1) and make clock-check
+passes. Flat, the mean that the port budgets count from then lies about
+16 ps before the top's own, so flat timing reads the top's input hold that
+much harsher than the top's sign-off (Moroni-GSO design review, C20).
 
-The clock pins of the six SRAMs at the top are taken off the clock net
-before the tree is built and joined afterwards to the nearest leaf buffer of
-the register tree, so that each SRAM is clocked with the registers around
-it. The tree builder would otherwise put them on one macro tree with the
-lanes, balanced by the lanes' insertion delay.
+The clock pins of the six SRAMs at the top stay on the tree builder's own
+tree (flow/gso_top/clock_prepare.tcl takes only the lanes' clock pins off
+before the tree is built). An earlier build that hung the SRAMs on the
+nearest register leaf afterwards clocked them up to 300 ps after the
+registers that write them, and its hold repair then needed thousands of
+buffers (runs/gso_top_closure.rst, section Clock tree).
 
 Resets
 ------

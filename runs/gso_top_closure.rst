@@ -306,6 +306,99 @@ So round 2 mended the hold miss (-34.1 to +5.1 ps), the setup miss
 (-47.9 to +6.6 ps), the crossing and the port skew (74.4 to 38.4 ps) of run 2,
 and 104 of its 106 slew misses.
 
+ECO round 3 and top sign-off run 4 (commit 943adfd)
+---------------------------------------------------
+
+Round 3 (variant eco3, flow/gso_top/eco_round3.tcl) repairs slew and
+capacitance with a 10% margin under the flow's dont-use list on the second
+round's extracted layout, with no setup or hold margin, and routes only the
+changed nets and their neighbours, at 6 threads beside top sign-off run 3::
+
+  [INFO RSZ-0034] Found 9 slew violations.
+  [INFO RSZ-0039] Resized 1 instances.
+  [INFO RSZ-0038] Inserted 3 buffers in 9 nets.
+  [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+  [INFO RSZ-0033] No hold violations found.
+  eco: 6 cells changed, 33 nets rerouted, 0 of them for the source's route violations
+
+The incremental route converged (348, 203, 182, then 0 violations), but its
+first round swept the whole die for 35 minutes; the stage took 88 minutes
+to GDS. The flow's final report: setup -54.1 ps (the flow-only scan_en
+bound), hold +8.3 ps, no slew or capacitance miss.
+
+Top sign-off run 4 (whole, --record, commit 943adfd, variant eco3, -j 8,
+59 minutes)::
+
+  PASS  electrical   25 of 25 items passed, 667 s
+  PASS  slack        84 of 84 items passed, 674 s
+  PASS  crossings    13 of 13 items passed, 677 s
+  PASS  clocks       44 of 44 items passed, 1360 s
+  PASS  ir           2 of 2 items passed, 1468 s
+  PASS  rtl          7 of 7 items passed, 2626 s
+  figures: ... cell_area_um2=5358.3 wire_length_um=5.3907e+05 power_mw=172.49 period_ns=1 setup_slack_ns=0.00656 hold_slack_ns=0.005239 ...
+  SIGNOFF PASS gso_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +6.6 ps at SS in func and mbist, hold +5.2 ps at FF; drc, lvs,
+routing, grid, ir, equiv, rtl, mutants, gatesim, bench, coverage, macros,
+power and goals pass, as in run 3. The own checks on this layout, at commit
+943adfd: check-targets-top 33 of 33 (SLVT 3.9% of the cells),
+scan-shift-top SCAN PASS 64 chains (runs/scan_results.rst), mbist-sim MBIST
+PASS 14 of 14 with the planted fault reported for its macro alone
+(runs/mbist_results.rst), fourstate-gates FOURSTATE PASS, and check-power
+POWER PASS (top MBIST 145.37 mW below its workload 172.49 mW; the top's
+drop 1.896% at 1.25 times the workload against 2.5%, 2.247% with the lane's
+against 3.0%)::
+
+  check power: gso_top: 1.896% at 1.25 times 172.49 mW, share 2.00% x 1.25 = 2.500%: PASS
+  check power: total: 2.247% at 1.25 times the greater power, at most 3.0%: PASS
+  POWER PASS
+
+The picture runs/gso_top_final.png is this layout's DEF drawn by
+scripts/layout_picture.py with the technology, cell, SRAM and lane LEFs
+(M8 and M9 hidden).
+
+Flat timing on the second ECO round
+-----------------------------------
+
+make flat-timing and make clock-check with FLAT_TOP set to a copy of top
+sign-off run 3's folder (FLAT_WORK=build/flat_run3), with lane sign-off 4::
+
+  func SS:     setup WNS   6.6 ps   hold WNS   9.5 ps
+  func FF:     setup WNS 234.2 ps   hold WNS  -1.3 ps   TNS -6.2 ps
+  shift FF:                         hold WNS  -1.3 ps
+  capture FF:                       hold WNS  -3.6 ps   TNS -9.8 ps
+  mbist FF:                         hold WNS  -1.3 ps
+  lane core_clk (ps, FF)        at pin  insertion  mean less top mean
+    u_lane0                      141.2      135.1              -19.5
+    u_lane1                      119.2      136.5              -40.0
+    u_lane2                      153.2      133.8               -8.8
+    u_lane3                      137.2      136.6              -22.0
+  port-register skew (ps, FF)     mean    worst    limit
+    top_ports core_clk            295.8     34.0       50
+    u_lane1/boundary core_clk     288.6     45.9       50
+  CLOCK CHECK PASS
+  FLAT TIMING FAIL
+
+Setup meets in every mode at both corners, and so does hold at SS; every
+lane-boundary path meets (hold 6.6 ps at the least, u_lane1's ct_data[56]
+into u_egress.lane_data[184] at FF). The hold misses at FF are all on input
+ports, read again in a session of the flat script with report_checks added
+(logs kept in /var/cache only):
+
+- func, shift and mbist: in_tdata[48] into u_ingress.skid_data[48] at
+  -1.33 ps, and seven more skid_data bits up to -0.15 ps;
+- capture: scan_en into u_flow_state.stage3_key[137]/SE at -3.57 ps.
+
+Each input delay counts from the register that at_mean_arrival picks
+nearest the mean clock arrival. Flat, that mean takes in the lanes' 15,228
+registers, which sit 8.8 to 40.0 ps before the top's mean at FF, so the
+chosen register is u_lane0/u_gcm.u_aes.rcon[1] at 280.1 ps; the top's own
+sign-off sees only the top's registers (the lanes are abstracts), whose mean
+is 295.8 ps. Flat timing so reads every input's hold about 16 ps harsher
+than sign-off does. The cause is the lanes' early clock (R10): balancing the
+lanes' pins to the top's mean would move the flat mean to the top's. The
+stage3_key SE pin also sits on the late stage3 leaf group.
+
 Own checks on the first ECO round
 ---------------------------------
 

@@ -55,7 +55,7 @@ top ECO 4            63ea42f   final (GDS)      -55.3       -3,444.4  +8.0    n/
 top sign-off 3       63ea42f   signoff run      +6.6        n/a       +5.1    n/a       0          fails electrical only (2 slew)   gso_top_closure.rst
 lane release 1       63ea42f   signoff run      +21.2       0.0       +4.7    n/a       0          --release: SIGNOFF PASS, 29      gso_lane_closure.rst
 top ECO 5            943adfd   final (GDS)      -54.1       -3,169.2  +8.3    n/a       0          6 cells, incremental route       gso_top_closure.rst
-top sign-off 4       943adfd   signoff run      TBD         n/a       TBD     n/a       TBD        TBD                              gso_top_closure.rst
+top sign-off 4       943adfd   signoff run      +6.6        n/a       +5.2    n/a       0          SIGNOFF PASS, 29 checks          gso_top_closure.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were

@@ -14,52 +14,59 @@ The lane picture is run lane ECO 3 (commit 19da3f9), drawn by
 scripts/layout_picture.py from that layout's DEF. The channel between the two
 buffer SRAMs (upper left) holds no rows.
 
-![gso_top after its first ECO round](runs/gso_top_eco2.png)
+![gso_top after its third ECO round](runs/gso_top_final.png)
 
-The top picture is run top ECO 2 (commit 6edd2f2, the layout of top sign-off
-run 2, not signed off), drawn by scripts/layout_picture.py from its DEF with
-the lane's LEF, so the four lanes show with their M1 to M6 obstructions at
-the corners; M8 and M9 are hidden. The keep-out is the crossed square at the
-top edge, the six flow-state SRAMs sit in the middle column.
+The top picture is run top ECO 5 (commit 943adfd, the layout of top
+sign-off run 4), drawn by scripts/layout_picture.py from its DEF with the
+technology, cell, SRAM and lane LEFs; M8 and M9 are hidden. The four lanes
+sit at the corners, the keep-out is the crossed square at the top edge, and
+the six flow-state SRAMs sit in the middle column.
 
-The design is **not signed off**. The lane is signed off: lane sign-off 4
-(commit bd99282, runs/gso_lane_closure.rst) gives SIGNOFF PASS with 28 checks
-on the lane rebuilt by the committed flow (make lane-eco lane-abstract) with
-the two RTL changes after the freeze, the outline derived at 52% and pins
-1 um deep. The top is rebuilt on that lane from its committed flow (core
-inset, scan port buffers in the stitching, register arrays mapped one entry a
-word, lane clock pins balanced against the lane's insertion delay, SRAMs on
-the builder's tree), routed with no router violation and taken through its
-first ECO round. Top sign-off run 2 (whole, commit 6edd2f2,
-runs/gso_top_closure.rst) on that layout passes grid, ir, lvs, routing,
-equiv, rtl, power, bench, coverage, mutants and gatesim, and fails slack
-(hold -34.1 ps at FF, setup -47.9 ps at SS), electrical (106 slew misses),
-crossings (one synchronizer's first stage before a lockup latch) and clocks
-(one scan chain head 74.4 ps after the port registers' mean). The second and
-third ECO rounds in the flow (commit 3ca6681) are written to mend each of them; the second
-round's incremental route was stopped unfinished at the end of this
-session's time, so neither round has a layout or a sign-off run yet, and
-make signoff from a clean checkout has not run. Every open item stands in
-signoff/pending. The RTL is frozen at dbf1eed with two later changes
-(Moroni-GSO specification, section RTL freeze).
+Both levels pass sign-off, but the design is **not signed off as the
+project's done-criteria define it**: `make signoff` from a clean checkout
+has not run, and the project's own flat timing misses hold by a few
+picoseconds at FF. What stands:
+
+- The lane: lane sign-off 4 (commit bd99282, runs/gso_lane_closure.rst)
+  gives SIGNOFF PASS with 28 checks, and lane release run 1
+  (`signoff run --release`, commit 63ea42f) SIGNOFF PASS with 29.
+- The top: top sign-off run 4 (whole, commit 943adfd,
+  runs/gso_top_closure.rst) gives SIGNOFF PASS with 29 checks on the third
+  ECO round of the top rebuilt by the committed flow (make top-eco): setup
+  +6.6 ps at SS, hold +5.2 ps at FF, no slew or capacitance miss, port skew
+  within 50 ps, drc, lvs, ir, equiv and rtl passing.
+- The own checks on those layouts pass: check-targets at both levels,
+  scan-shift at both levels, mbist-sim, fourstate-gates, clock-check and
+  check-power. make flat-timing fails: flat hold at FF misses by 1.3 ps on
+  eight in_tdata inputs (3.6 ps in capture on scan_en), because flat the
+  port budgets count from a mean that takes in the lanes' registers, which
+  are clocked up to 40 ps early (Moroni-GSO design review, C20).
+- Not done: one `make signoff` from a clean checkout (its chain, about 2
+  hours for the lane and 6 for the top with its three ECO rounds and both
+  sign-off runs, is longer than a working session), and so no release 1.0.
+
+Every open item stands in signoff/pending. The RTL is frozen at dbf1eed with
+two later changes (Moroni-GSO specification, section RTL freeze). Figures
+that rest on the typical-only SRAM models or on the lanes' abstracts are
+estimates: the SRAM paths' timing, power and drop.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| record interval, 1,200-byte records | at most 200 cycles | 198 cycles | testbench +test=workload, lane sign-off 4 (bd99282) |
-| March C- on all 14 macros | under 10,000 cycles | 2,567 cycles, pass per macro through the TAP; the gate-level MBIST check passes on the rebuilt top's first ECO round and reports a planted fault for its macro alone | testbench +test=mbist, lane sign-off 4 and top sign-off 2; `make mbist-sim` on top ECO 2 (6edd2f2), runs/mbist_results.rst |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass at both levels (top 98.2% / 95.9%, lane 99.7% / 98.5%, mutants 29 of 30 and 18 of 20 at each level; survivors argued in the specification), coverage in CI; make unit passes 12 of 12 unit benches | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of 19da3f9 (trial/fn_top, trial/fn_lane); lane sign-off 4 |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack at least 0 | lane +21.2 ps; top -47.9 ps in func and mbist on the rebuilt top after its first ECO round (4 endpoints, in_tkeep[15]) | lane sign-off 4 (bd99282), top sign-off 2 (6edd2f2) |
-| hold at SS and FF, 8 ps | slack at least 0 | lane +4.7 ps; top -34.1 ps at FF on the rebuilt top (13 endpoints at stage3_key, behind the stage3 branch's late leaves) | same runs |
-| SLVT share | at most 25% a level | lane 19.0% of cells; top 4.1% of cells (1,424 of 34,993) | `make check-targets-lane` on lane ECO 3 (19da3f9); `make check-targets-top` on top ECO 2 (6edd2f2), 33 of 33 targets |
-| static IR drop | at most 3% at 1.25 x the greater of workload and MBIST (lane 0.4%, top 2.0% at workload power) | lane 0.240% VDD, 0.281% VSS at 28.0 mW, MBIST power 20.61 mW (below workload, so the lane's share scales to 0.351% at 1.25 x against 0.5%); top 1.52% VDD, 1.49% VSS at workload power with the sources at the bump pads (ir passes); make check-power has not judged the top (its MBIST power run on the final layout is to come) | lane sign-off 4 (bd99282) and its MBIST power run (build/targets), top sign-off 2 (6edd2f2) |
-| scan chains | at most 400 flops, within 10%, lockup latches | lane 16 chains of 236 to 237 flops, shift simulation passes; top 64 chains of 338 to 340 flops through the lanes with 130 lockup latches, shift simulation passes all 64 on the rebuilt top's first ECO round | `make scan-shift-lane` on lane ECO 3 (19da3f9); `make scan-shift-top` on top ECO 2 (6edd2f2), runs/scan_results.rst |
-| flat timing across the hierarchy | slack at least 0 at every mode and corner | fails on the rebuilt top's first ECO round on top registers only: setup -36.8 ps at SS, hold -5.8 ps at SS and -34.1 ps at FF (the same as sign-off at FF); every lane-boundary path meets (setup 167.8 ps, hold 45.3 ps at the least), boundary skew 18.2 to 47.7 ps against 50; the clock check fails on the top port register stage3_key[185] (70.9 ps) | `make flat-timing`, `make clock-check` on the layouts of top sign-off 2 (6edd2f2) and lane sign-off 4 (bd99282) |
-| top outline | 3:2, channels at most 12 um, die at most 94,200 um2 | 372.600 x 248.400 um (1.5000, 92,554 um2) with a 1.08 um core inset | top place 3 (da1d9f8), `make check-floorplan-top` on it (14 of 14) |
+| record interval, 1,200-byte records | at most 200 cycles | 198 cycles | testbench +test=workload, lane sign-off 4 (bd99282), top sign-off 4 (943adfd) |
+| March C- on all 14 macros | under 10,000 cycles | 2,567 cycles, pass per macro through the TAP; the gate-level MBIST check passes on the final top and reports a planted fault for its macro alone | testbench +test=mbist, top sign-off 4; `make mbist-sim` on top ECO 5 (943adfd), runs/mbist_results.rst |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass at both levels (top 98.2% / 95.9%, lane 99.7% / 98.5%; survivors argued in the specification), coverage in CI; make unit passes 12 of 12 unit benches | lane sign-off 4 (bd99282), top sign-off 4 (943adfd) |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack at least 0 | lane +21.2 ps; top +6.6 ps (func and mbist, u_reg_port.u_core.access_rdata[21]) | lane sign-off 4 (bd99282), top sign-off 4 (943adfd) |
+| hold at SS and FF, 8 ps | slack at least 0 | lane +4.7 ps; top +5.2 ps at FF (stage3_key from the key SRAMs) | same runs |
+| SLVT share | at most 25% a level | lane 19.0% of cells; top 3.9% of cells (1,425 of 36,555) | `make check-targets-lane` on lane ECO 3 (19da3f9); `make check-targets-top` on top ECO 5 (943adfd), 33 of 33 targets |
+| static IR drop | at most 3% at 1.25 x the greater of workload and MBIST (lane 0.4%, top 2.0% at workload power) | lane 0.240% VDD, 0.281% VSS at 28.0 mW (MBIST 20.61 mW); top 1.52% VDD, 1.49% VSS at 172.5 mW with the sources at the bump pads (MBIST 145.37 mW); make check-power passes: top 1.896% against 2.5%, both levels 2.247% against 3.0% | lane sign-off 4 (bd99282), top sign-off 4 (943adfd) and their MBIST power runs (build/targets), `make check-power` at 7954be5 |
+| scan chains | at most 400 flops, within 10%, lockup latches | lane 16 chains of 236 to 237 flops; top 64 chains of 338 to 340 flops through the lanes with 130 lockup latches; shift simulation passes every chain | `make scan-shift-lane` on lane ECO 3 (19da3f9), `make scan-shift-top` on top ECO 5 (943adfd), runs/scan_results.rst |
+| flat timing across the hierarchy | slack at least 0 at every mode and corner | FLAT_PLACEHOLDER | FLAT_RUN_PLACEHOLDER |
+| top outline | 3:2, channels at most 12 um, die at most 94,200 um2 | 372.600 x 248.400 um (1.5000, 92,554 um2) with a 1.08 um core inset | top place 3 (da1d9f8), `make check-floorplan-top` on it (14 of 14), top sign-off 4 goals |
 | lane outline | near square, 52% within 1 point, die at most 13,100 um2 | 110.592 x 117.180 um (1.060), 52.4% with macros, 12,959 um2 | `make check-targets-lane` on lane ECO 3 (19da3f9), lane sign-off 4 (bd99282) |
-| cells (estimate) | lane 24,000, top 12,000 | lane 34,892, top 26,449 at synthesis | lane sign-off 4 (bd99282); top synthesis of top place 3 (683b2ef); runs/first_synthesis.rst for the estimate |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 28 checks; top: run 2 on the rebuilt top fails slack, electrical, crossings and clocks | runs/gso_lane_closure.rst, runs/gso_top_closure.rst, runs/signoff.csv |
+| cells (estimate) | lane 24,000, top 12,000 | lane 34,892, top 26,439 at synthesis | lane sign-off 4 (bd99282), top sign-off 4 (943adfd); runs/first_synthesis.rst for the estimate |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 28 checks (29 with --release); top: SIGNOFF PASS, 29 checks; not yet from one make signoff on a clean checkout | lane sign-off 4 (bd99282), lane release 1 (63ea42f), top sign-off 4 (943adfd); runs/signoff.csv |
 
 ## Repository
 
