@@ -28,8 +28,9 @@ own pass line, and all twelve runs pass on the same RTL (among them 5,182
 register accesses, 14 MBIST runs through the TAP, 6,851 records through
 segmenter and dispatch, and 4,488 flow-state lookups). The
 layouts named below as previous are lane ECO 2 (lane sign-off 2) and the
-first top ECO round (top sign-off run 1). The rebuilt layouts of closure had
-not been measured when this table was written.
+first top ECO round (top sign-off run 1). The final layouts are lane ECO 3
+(lane sign-off 4) and the rebuilt top's third ECO round (top sign-off
+run 4), both SIGNOFF PASS.
 
 Reviews of the plan
 -------------------
@@ -457,12 +458,13 @@ Findings of closure
      - medium
      - First ECO round: a repeater at the middle of that route; it gained
        5 ps (74.4 ps in top sign-off run 2). Second round: hold repaired on
-       the extracted layout. Third round: chain 35 starts on an
-       earlier-clocked flop. The tree itself is to be mended when the top
-       is next rebuilt.
+       the extracted layout with a 15 ps margin, and chain 35 starts on an
+       earlier-clocked flop. Hold is +5.2 ps at FF and the port skew
+       38.4 ps in top sign-off run 4. The tree itself is still to be mended
+       when the top is next rebuilt.
      - sign-off's clocks and slack checks (trial/base_clocks, top sign-off
-       run 2)
-     - open
+       runs 2 to 4)
+     - fixed in the ECO
    * - C16
      - The tree stage marks the lanes' clock delay buffers do-not-touch
        before its global_connect, which skips such cells (ODB-0383): 24
@@ -479,10 +481,11 @@ Findings of closure
        The lane's ECO has the same gap (537 HB4xp67 hold buffers, signed in
        lane sign-off 4).
      - medium
-     - The top's second and third rounds set the list in their hooks.
-       eco.tcl itself is to set it when the lane is next rebuilt.
-     - sign-off's electrical check (top sign-off run 2)
-     - open
+     - The top's second and third rounds set the list in their hooks;
+       electrical passes in top sign-off run 4. eco.tcl itself is to set it
+       when the lane is next rebuilt.
+     - sign-off's electrical check (top sign-off runs 2 to 4)
+     - fixed in the top's ECO, open in eco.tcl
    * - C18
      - The top stitching checks only a chain's last flop for a
        synchronizer's first stage. Chain 48's last reg_clk flop before its
@@ -490,10 +493,10 @@ Findings of closure
        feeds the latch besides its second stage.
      - medium
      - The second ECO round moves that first stage before its own second
-       stage. The stitching is to check each clock change when the top is
-       next rebuilt.
-     - sign-off's crossings check (top sign-off run 2)
-     - open
+       stage; crossings passes in top sign-off runs 3 and 4. The stitching
+       is to check each clock change when the top is next rebuilt.
+     - sign-off's crossings check (top sign-off runs 2 to 4)
+     - fixed in the ECO
    * - C19
      - mbist_top's mbist_busy and mbist_hold are set and cleared together;
        synthesis keeps one flop for both, which the rebuilt synthesis names
@@ -512,12 +515,13 @@ Findings of closure
        FF (R10), while the top's sign-off sees the lanes as abstracts. On
        the second ECO round flat hold misses by 1.3 ps at FF on in_tdata
        into u_ingress.skid_data and by 3.6 ps in capture on scan_en into
-       stage3_key[137]/SE; the top's own hold passes there.
+       stage3_key[137]/SE, and on the third round (the final layout) by
+       1.4 ps at FF in every mode on the same inputs; the top's own hold
+       passes there.
      - medium
      - Not mended: balancing each lane's clock pin to the top's mean (the
        lanes' clock delay buffers in the tree stage) moves the flat mean to
        the top's; that needs a new tree, so it waits for the top's next
        rebuild.
-     - make flat-timing on top sign-off run 3 (runs/gso_top_closure.rst,
-       section Flat timing on the second ECO round)
+     - make flat-timing on top sign-off runs 3 and 4 (runs/gso_top_closure.rst)
      - open

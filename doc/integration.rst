@@ -7,13 +7,11 @@ one for each 50 GbE port. The block is fed from bumps directly, uses every
 metal layer up to M9 and leaves no routing resource over its area to the
 chip. Coordinates are in um from the block's lower-left corner, north up.
 
-The block is being rebuilt for closure on a smaller lane, and it is not
-signed off. Outline, pins and bumps below follow from the floorplan scripts'
-arithmetic on the rebuilt lane's outline. Measured figures come from the
-previous layouts (lane sign-off 2 and top sign-off run 1, both recorded in
-runs/) unless a row says otherwise, and each is replaced once the rebuilt
-layouts are measured. The LEF abstract of the final layout is the reference
-for every coordinate.
+Measured figures come from the final layouts, lane ECO 3 (lane sign-off 4)
+and the top's third ECO round (top sign-off run 4), both SIGNOFF PASS and
+recorded in runs/, unless a row says otherwise. The block is not yet signed
+off from one make signoff on a clean checkout (README). The LEF abstract of
+the final layout is the reference for every coordinate.
 
 Outline
 -------
@@ -246,32 +244,28 @@ the chip's and is not part of these shares.
      - value
      - run
    * - workload power, gso_top with its lanes
-     - 172.7 mW
-     - top sign-off run 1
+     - 172.5 mW
+     - top sign-off run 4
    * - workload power, one gso_lane
      - 28.0 mW
-     - lane sign-off 2
+     - lane sign-off 4
    * - MBIST power
-     - 146.2 mW top, 20.7 mW lane, below the workload at both levels
-     - MBIST power runs after top sign-off run 1
+     - 145.4 mW top, 20.6 mW lane, below the workload at both levels
+     - MBIST power runs on the layouts of those runs (make check-power)
    * - top drop at workload power
-     - VDD 1.58%, VSS not computed (its first-row rails were cut off)
-     - top sign-off run 1
-   * - top drop, second ECO round
-     - passes on both rails
-     - ``signoff run --only ir`` on that round's layout
+     - VDD 1.52%, VSS 1.49%
+     - top sign-off run 4
    * - lane drop at workload power
-     - 0.77% VDD, 0.64% VSS, over the share
-     - lane sign-off 2
-   * - lane drop, no rows in the buffer channel
-     - 0.309% VDD, 0.254% VSS
-     - lane channel trial, before its ECO
+     - VDD 0.240%, VSS 0.281%
+     - lane sign-off 4
+   * - drops at 1.25 times the greater power
+     - top 1.896% (share 2.5%), both levels 2.247% (at most 3%)
+     - make check-power on those runs
 
 At 0.7 V the workload draws about 250 mA, which is about 12 mA for each VDD
 bump. Every figure in the table is an estimate, because the SRAMs' power is
 the fixed 3 mW for each 256x64 and 8 mW for each 256x256 macro and their
-Liberty is typical only. The drop of the rebuilt layouts, which have no rows
-in the lane's buffer channel and the top's core inset, is to be measured.
+Liberty is typical only.
 
 Clocks
 ------
@@ -315,16 +309,15 @@ check in that mode.
 The lanes are clocked early. The top's tree reaches each lane's core_clk pin
 ahead of the mean arrival at the top's registers by the lane's insertion
 delay, taken as the midpoint of the shortest and longest clock tree path in
-the lane's Liberty view at each corner (212 ps at the slow corner and 142 ps
-at the fast corner in the views of lane sign-off 2). Each lane is fed from
+the lane's Liberty view at each corner (206.7 to 216.2 ps at the slow corner and 133.8 to 136.6 ps at the fast corner, as make flat-timing reads them for the four lanes of the final top). Each lane is fed from
 the clock port apart from the register tree, and buffers at its pin set its
 arrival at every corner. Lane and top registers are then clocked together,
 which keeps hold at the lane boundary from needing thousands of delay cells.
-The balance is not exact. On the rebuilt top (flat timing on the layout of
-top sign-off run 3) the lanes' registers are 2.4 to 31.8 ps early against
-the top's mean at the slow corner and 8.8 to 40.0 ps at the fast corner,
+The balance is not exact. On the final top (flat timing on the layout of
+top sign-off run 4) the lanes' registers are 3.4 to 32.6 ps early against
+the top's mean at the slow corner and 9.7 to 40.6 ps at the fast corner,
 lane 1 the earliest; the boundary registers stay within the 50 ps
-port-register skew (45.9 ps at the worst, lane 1) and make clock-check
+port-register skew (46.6 ps at the worst, lane 1) and make clock-check
 passes. Flat, the mean that the port budgets count from then lies about
 16 ps before the top's own, so flat timing reads the top's input hold that
 much harsher than the top's sign-off (Moroni-GSO design review, C20).

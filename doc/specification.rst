@@ -1201,6 +1201,18 @@ These points are known and accepted for now.
 * The lane's scan ports have no port buffers, because the chains are
   stitched after the flow buffers the ports, and sign-off's electrical check
   lists the 18 that switch.
+* Flat timing of the final top misses hold at FF by 1.4 ps in every mode
+  on eight in_tdata inputs into u_ingress.skid_data, where the top's
+  sign-off passes. Flat, the port budgets count from the
+  mean clock arrival over the lanes' registers too, which are clocked up to
+  40 ps before the top's mean (R10 not met exactly); Moroni-GSO design
+  review, C20.
+* Three faults of the top's build are mended in ECO hooks rather than at
+  their source: the stage3 clock branch that runs round the key SRAMs (C15),
+  eco.tcl's missing dont-use list (C17, also in the lane's ECO) and the
+  stitching's check of a first stage at a clock change (C18). The top's
+  three ECO rounds take about four hours, so one make signoff from a clean
+  checkout is longer than a working session and has not run.
 * Six mutant survivors remain on the RTL with the two changes after the
   freeze, three at each level in sign-off's default draw. None of them
   changes what this specification defines at a port, for the reasons in the
@@ -1272,7 +1284,10 @@ These points are known and accepted for now.
 Open figures
 ------------
 
-These figures are not yet measured.
+The figures of the final layouts (power, drop at the bump pads, insertion
+delays, flat timing, the sign-off runs of both levels) are measured and
+recorded in runs/; the README's table gives each with its run and commit.
+This figure is not yet measured.
 
 .. list-table::
    :header-rows: 1
@@ -1282,15 +1297,3 @@ These figures are not yet measured.
      - source
    * - MBIST start to first March operation
      - +test=mbist
-   * - workload power and MBIST power
-     - signoff power and the project's script
-   * - grid-only drop and M7 to M9 strap widths
-     - grid-only drop run
-   * - static IR drop with sources at the bump pads
-     - signoff ir at both levels
-   * - lane insertion delay at each corner
-     - lane timing view
-   * - timing across both levels, hold buffers at the lane inputs
-     - flat timing
-   * - clock tree, routing, GDS and the sign-off run at each level
-     - the flow after placement

@@ -399,6 +399,31 @@ than sign-off does. The cause is the lanes' early clock (R10): balancing the
 lanes' pins to the top's mean would move the flat mean to the top's. The
 stage3_key SE pin also sits on the late stage3 leaf group.
 
+Flat timing on the final layouts
+--------------------------------
+
+make flat-timing and make clock-check at commit 7954be5 on top sign-off
+run 4's folder and lane sign-off 4's::
+
+  func SS:     setup WNS   6.6 ps   hold WNS   8.8 ps
+  func FF:     setup WNS 234.3 ps   hold WNS  -1.4 ps   TNS -7.2 ps
+  shift, capture and mbist FF:      hold WNS  -1.4 ps   (capture TNS -8.3 ps)
+  lane core_clk (ps, FF)        at pin  insertion  mean less top mean
+    u_lane0                      140.8      135.1              -20.4
+    u_lane1                      119.1      136.5              -40.6
+    u_lane2                      152.8      133.8               -9.7
+    u_lane3                      137.1      136.6              -22.6
+  port-register skew (ps, FF): top_ports core_clk 33.9, u_lane1/boundary 46.6 (limit 50)
+  CLOCK CHECK PASS
+  FLAT TIMING FAIL
+
+The func FF session read again with report_checks added gives the same
+eight endpoints as on the second round, u_ingress.skid_data[48] at -1.44 ps
+(from in_tdata[48]) down to skid_data[22] at -0.26 ps, for the cause given
+in the section above. The least lane-boundary hold is 2.3 ps at FF
+(u_lane3/u_drain.ct_data[40] into u_egress.lane_data[424]). This is the
+listed miss flat_timing in signoff/pending.
+
 Own checks on the first ECO round
 ---------------------------------
 

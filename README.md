@@ -37,8 +37,8 @@ picoseconds at FF. What stands:
   within 50 ps, drc, lvs, ir, equiv and rtl passing.
 - The own checks on those layouts pass: check-targets at both levels,
   scan-shift at both levels, mbist-sim, fourstate-gates, clock-check and
-  check-power. make flat-timing fails: flat hold at FF misses by 1.3 ps on
-  eight in_tdata inputs (3.6 ps in capture on scan_en), because flat the
+  check-power. make flat-timing fails: flat hold at FF misses by 1.4 ps on
+  eight in_tdata inputs in every mode, because flat the
   port budgets count from a mean that takes in the lanes' registers, which
   are clocked up to 40 ps early (Moroni-GSO design review, C20).
 - Not done: one `make signoff` from a clean checkout (its chain, about 2
@@ -62,7 +62,7 @@ estimates: the SRAM paths' timing, power and drop.
 | SLVT share | at most 25% a level | lane 19.0% of cells; top 3.9% of cells (1,425 of 36,555) | `make check-targets-lane` on lane ECO 3 (19da3f9); `make check-targets-top` on top ECO 5 (943adfd), 33 of 33 targets |
 | static IR drop | at most 3% at 1.25 x the greater of workload and MBIST (lane 0.4%, top 2.0% at workload power) | lane 0.240% VDD, 0.281% VSS at 28.0 mW (MBIST 20.61 mW); top 1.52% VDD, 1.49% VSS at 172.5 mW with the sources at the bump pads (MBIST 145.37 mW); make check-power passes: top 1.896% against 2.5%, both levels 2.247% against 3.0% | lane sign-off 4 (bd99282), top sign-off 4 (943adfd) and their MBIST power runs (build/targets), `make check-power` at 7954be5 |
 | scan chains | at most 400 flops, within 10%, lockup latches | lane 16 chains of 236 to 237 flops; top 64 chains of 338 to 340 flops through the lanes with 130 lockup latches; shift simulation passes every chain | `make scan-shift-lane` on lane ECO 3 (19da3f9), `make scan-shift-top` on top ECO 5 (943adfd), runs/scan_results.rst |
-| flat timing across the hierarchy | slack at least 0 at every mode and corner | FLAT_PLACEHOLDER | FLAT_RUN_PLACEHOLDER |
+| flat timing across the hierarchy | slack at least 0 at every mode and corner | setup meets everywhere (6.6 ps at SS), hold meets at SS (8.8 ps) and misses at FF by 1.4 ps in every mode on eight ingress inputs, worst in_tdata[48] into u_ingress.skid_data[48], where the top's sign-off passes; every lane-boundary path meets (hold 2.3 ps at the least, FF) ; make clock-check passes (boundary skew 46.6 ps at the worst against 50) (design review C20) | `make flat-timing`, `make clock-check` on the layouts of top sign-off 4 (943adfd) and lane sign-off 4 (bd99282) |
 | top outline | 3:2, channels at most 12 um, die at most 94,200 um2 | 372.600 x 248.400 um (1.5000, 92,554 um2) with a 1.08 um core inset | top place 3 (da1d9f8), `make check-floorplan-top` on it (14 of 14), top sign-off 4 goals |
 | lane outline | near square, 52% within 1 point, die at most 13,100 um2 | 110.592 x 117.180 um (1.060), 52.4% with macros, 12,959 um2 | `make check-targets-lane` on lane ECO 3 (19da3f9), lane sign-off 4 (bd99282) |
 | cells (estimate) | lane 24,000, top 12,000 | lane 34,892, top 26,439 at synthesis | lane sign-off 4 (bd99282), top sign-off 4 (943adfd); runs/first_synthesis.rst for the estimate |
