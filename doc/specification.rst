@@ -1211,7 +1211,7 @@ These points are known and accepted for now.
   their source: the stage3 clock branch that runs round the key SRAMs (C15),
   eco.tcl's missing dont-use list (C17, also in the lane's ECO) and the
   stitching's check of a first stage at a clock change (C18). The top's
-  three ECO rounds take about four hours, so one make signoff from a clean
+  three ECO rounds take about four and a half hours, so one make signoff from a clean
   checkout is longer than a working session and has not run.
 * Six mutant survivors remain on the RTL with the two changes after the
   freeze, three at each level in sign-off's default draw. None of them

@@ -42,8 +42,9 @@ picoseconds at FF. What stands:
   port budgets count from a mean that takes in the lanes' registers, which
   are clocked up to 40 ps early (Moroni-GSO design review, C20).
 - Not done: one `make signoff` from a clean checkout (its chain, about 2
-  hours for the lane and 6 for the top with its three ECO rounds and both
-  sign-off runs, is longer than a working session), and so no release 1.0.
+  hours for the lane, 2.3 for the top's base flow, 4.5 for its three ECO
+  rounds and about 2 for the sign-off runs and own checks, is longer than a
+  working session), and so no release 1.0.
 
 Every open item stands in signoff/pending. The RTL is frozen at dbf1eed with
 two later changes (Moroni-GSO specification, section RTL freeze). Figures
