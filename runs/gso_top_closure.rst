@@ -399,6 +399,19 @@ than sign-off does. The cause is the lanes' early clock (R10): balancing the
 lanes' pins to the top's mean would move the flat mean to the top's. The
 stage3_key SE pin also sits on the late stage3 leaf group.
 
+Top release run 1 (commit af1833d)
+----------------------------------
+
+`signoff run signoff/gso_top.toml --release -j 8` (out folder
+build/signoff/top_release, about 57 minutes) on the same layout as top
+sign-off run 4, with the record check comparing its figures to that run's::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS gso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It is not the release 1.0 run of the issue, which is to come on the release
+commit after one make signoff from a clean checkout.
+
 Flat timing on the final layouts
 --------------------------------
 

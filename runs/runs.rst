@@ -56,6 +56,7 @@ top sign-off 3       63ea42f   signoff run      +6.6        n/a       +5.1    n/
 lane release 1       63ea42f   signoff run      +21.2       0.0       +4.7    n/a       0          --release: SIGNOFF PASS, 29      gso_lane_closure.rst
 top ECO 5            943adfd   final (GDS)      -54.1       -3,169.2  +8.3    n/a       0          6 cells, incremental route       gso_top_closure.rst
 top sign-off 4       943adfd   signoff run      +6.6        n/a       +5.2    n/a       0          SIGNOFF PASS, 29 checks          gso_top_closure.rst
+top release 1        af1833d   signoff run      +6.6        n/a       +5.2    n/a       0          --release: SIGNOFF PASS, 30      gso_top_closure.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
@@ -90,3 +91,6 @@ whose worst setup is the flow-only scan_en bound). "top sign-off 3" and "top
 sign-off 4" give sign-off's worst setup (func and mbist at SS) and hold (FF).
 "lane release 1" is `signoff run signoff/gso_lane.toml --release` on the
 signed lane (its layout unchanged since lane sign-off 4).
+"top release 1" is `signoff run signoff/gso_top.toml --release` on the
+layout of top sign-off 4 (out folder build/signoff/top_release); its working
+tree differed from af1833d only in documents and signoff/pending.

@@ -32,7 +32,9 @@ picoseconds at FF. What stands:
   (`signoff run --release`, commit 63ea42f) SIGNOFF PASS with 29.
 - The top: top sign-off run 4 (whole, commit 943adfd,
   runs/gso_top_closure.rst) gives SIGNOFF PASS with 29 checks on the third
-  ECO round of the top rebuilt by the committed flow (make top-eco): setup
+  ECO round of the top rebuilt by the committed flow (make top-eco), and top
+  release run 1 (`signoff run --release`, commit af1833d) SIGNOFF PASS with
+  30 on the same layout: setup
   +6.6 ps at SS, hold +5.2 ps at FF, no slew or capacitance miss, port skew
   within 50 ps, drc, lvs, ir, equiv and rtl passing.
 - The own checks on those layouts pass: check-targets at both levels,
@@ -67,7 +69,7 @@ estimates: the SRAM paths' timing, power and drop.
 | top outline | 3:2, channels at most 12 um, die at most 94,200 um2 | 372.600 x 248.400 um (1.5000, 92,554 um2) with a 1.08 um core inset | top place 3 (da1d9f8), `make check-floorplan-top` on it (14 of 14), top sign-off 4 goals |
 | lane outline | near square, 52% within 1 point, die at most 13,100 um2 | 110.592 x 117.180 um (1.060), 52.4% with macros, 12,959 um2 | `make check-targets-lane` on lane ECO 3 (19da3f9), lane sign-off 4 (bd99282) |
 | cells (estimate) | lane 24,000, top 12,000 | lane 34,892, top 26,439 at synthesis | lane sign-off 4 (bd99282), top sign-off 4 (943adfd); runs/first_synthesis.rst for the estimate |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 28 checks (29 with --release); top: SIGNOFF PASS, 29 checks; not yet from one make signoff on a clean checkout | lane sign-off 4 (bd99282), lane release 1 (63ea42f), top sign-off 4 (943adfd); runs/signoff.csv |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 28 checks (29 with --release); top: SIGNOFF PASS, 29 checks (30 with --release); not yet from one make signoff on a clean checkout | lane sign-off 4 (bd99282), lane release 1 (63ea42f), top sign-off 4 (943adfd), top release 1 (af1833d); runs/signoff.csv |
 
 ## Repository
 
