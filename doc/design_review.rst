@@ -460,8 +460,14 @@ Findings of closure
        5 ps (74.4 ps in top sign-off run 2). Second round: hold repaired on
        the extracted layout with a 15 ps margin, and chain 35 starts on an
        earlier-clocked flop. Hold is +5.2 ps at FF and the port skew
-       38.4 ps in top sign-off run 4. The tree itself is still to be mended
-       when the top is next rebuilt.
+       38.4 ps in top sign-off run 4. In the rebuild on branch rebuild
+       (d7166c0, runs/gso_top_rebuild.rst) the ECO finds such wires itself
+       and places the repeater halfway along the guides, but hold repair in
+       the same round reads its wires as pi models, and the routed leaves
+       came out later (hold -23.7 ps at FF, port skew 66.2 ps). A second
+       round on that extraction meets hold there, and the port skew stays
+       (66.4 ps). The branch now places the repeater at the end of the tree
+       stage from a trial global route (6a07ba6, not yet run in a build).
      - sign-off's clocks and slack checks (trial/base_clocks, top sign-off
        runs 2 to 4)
      - fixed in the ECO
@@ -470,7 +476,9 @@ Findings of closure
        before its global_connect, which skips such cells (ODB-0383): 24
        supply pins on no net in the routed top.
      - medium
-     - The first ECO round joins the supply pins of do-not-touch cells.
+     - The first ECO round joins the supply pins of do-not-touch cells. On
+       branch rebuild the tree stage joins them before it marks the chains
+       do-not-touch (grid 7 of 7 on the rebuilt top, trial/rebuild_eco1).
      - sign-off's grid check: fails on the routed top (trial/base_misc),
        7 of 7 in top sign-off run 2
      - fixed in the ECO
@@ -482,8 +490,9 @@ Findings of closure
        lane sign-off 4).
      - medium
      - The top's second and third rounds set the list in their hooks;
-       electrical passes in top sign-off run 4. eco.tcl itself is to set it
-       when the lane is next rebuilt.
+       electrical passes in top sign-off run 4. On branch rebuild eco.tcl
+       sets the list that its make rule gives (ECO_DONT_USE); the lane's
+       rule gives none, so that the signed lane stays what it rebuilds.
      - sign-off's electrical check (top sign-off runs 2 to 4)
      - fixed in the top's ECO, open in eco.tcl
    * - C18
@@ -493,8 +502,10 @@ Findings of closure
        feeds the latch besides its second stage.
      - medium
      - The second ECO round moves that first stage before its own second
-       stage; crossings passes in top sign-off runs 3 and 4. The stitching
-       is to check each clock change when the top is next rebuilt.
+       stage; crossings passes in top sign-off runs 3 and 4. On branch
+       rebuild the stitching ends every run of one clock on a flop that is
+       no first stage (crossings 13 of 13 on the rebuilt top,
+       trial/rebuild_eco1).
      - sign-off's crossings check (top sign-off runs 2 to 4)
      - fixed in the ECO
    * - C19
@@ -519,9 +530,14 @@ Findings of closure
        1.4 ps at FF in every mode on the same inputs; the top's own hold
        passes there.
      - medium
-     - Not mended: balancing each lane's clock pin to the top's mean (the
-       lanes' clock delay buffers in the tree stage) moves the flat mean to
-       the top's; that needs a new tree, so it waits for the top's next
-       rebuild.
+     - Not mended on the final top. Two further causes were found: the
+       balance took the midpoint of the view's clock tree paths, 6.5 ps
+       above the lane's mean register latency at SS and 10.0 ps at FF, and
+       a chain built early moved when later chains changed its shared feed
+       (lanes 0 and 1 read 25 ps early). On branch rebuild the views carry
+       the mean latency, every chain is balanced twice in the tree stage
+       and again in the ECO on the extracted wires: the four lanes lie
+       within 3 ps of each other and 3 to 5 ps of due. Flat timing has not
+       run on that layout.
      - make flat-timing on top sign-off runs 3 and 4 (runs/gso_top_closure.rst)
      - open

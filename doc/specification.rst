@@ -1212,7 +1212,10 @@ These points are known and accepted for now.
   eco.tcl's missing dont-use list (C17, also in the lane's ECO) and the
   stitching's check of a first stage at a clock change (C18). The top's
   three ECO rounds take about four and a half hours, so one make signoff from a clean
-  checkout is longer than a working session and has not run.
+  checkout is longer than a working session and has not run. A rebuild with
+  these fixes at their source and one ECO round (branch rebuild,
+  runs/gso_top_rebuild.rst) still misses hold and port skew behind its
+  clock repeater and has not replaced the final top.
 * Six mutant survivors remain on the RTL with the two changes after the
   freeze, three at each level in sign-off's default draw. None of them
   changes what this specification defines at a port, for the reasons in the

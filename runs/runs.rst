@@ -57,6 +57,14 @@ lane release 1       63ea42f   signoff run      +21.2       0.0       +4.7    n/
 top ECO 5            943adfd   final (GDS)      -54.1       -3,169.2  +8.3    n/a       0          6 cells, incremental route       gso_top_closure.rst
 top sign-off 4       943adfd   signoff run      +6.6        n/a       +5.2    n/a       0          SIGNOFF PASS, 29 checks          gso_top_closure.rst
 top release 1        af1833d   signoff run      +6.6        n/a       +5.2    n/a       0          --release: SIGNOFF PASS, 30      gso_top_closure.rst
+top place 4          d7166c0   detailed place   +44.9       0.0       -9.7    n/a       n/a        372.600 x 248.400 um, 71.2%      gso_top_rebuild.rst
+top clock tree 8     d7166c0   clock tree       +1.8        0.0       +4.9    n/a       n/a        31,608 cells, 71.7%              gso_top_rebuild.rst
+top global route 3   d7166c0   global route     +1.8        0.0       -50.7   0         n/a        1,987 hold buffers               gso_top_rebuild.rst
+top route 3          d7166c0   detailed route   -40.4       n/a       -61.0   n/a       1,384      52 min at 11 threads, 2 rounds   gso_top_rebuild.rst
+top ECO 6            d7166c0   final (GDS)      -17.0       -17.0     -19.3   n/a       0          2,523 cells, 2,227 hold buffers  gso_top_rebuild.rst
+top partial s-o 4    956ac76   signoff --only   +85.6       n/a       -23.7   n/a       n/a        fails slack, clocks, electrical  gso_top_rebuild.rst
+top ECO 7            956ac76   final (GDS)      +9.7        0.0       +4.5    n/a       0          46 cells, 40 hold buffers        gso_top_rebuild.rst
+top rebuild s-o 1    956ac76   signoff run      +23.5       n/a       -3.6    n/a       0          26 pass; slack, clocks fail      gso_top_rebuild.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
@@ -94,3 +102,14 @@ signed lane (its layout unchanged since lane sign-off 4).
 "top release 1" is `signoff run signoff/gso_top.toml --release` on the
 layout of top sign-off 4 (out folder build/signoff/top_release); its working
 tree differed from af1833d only in documents and signoff/pending.
+"top place 4" to "top ECO 6" are the top rebuilt by the flow of d7166c0
+(branch rebuild) on the views of lane sign-off 4, in a work folder of its
+own; "top route 3" gives the flow SDC's slack that the first ECO round read
+at its start, its DRC count the router's after its two rounds. "top partial
+s-o 4" ran slack, electrical, clocks, grid and crossings on top ECO 6 (out
+folder trial/rebuild_eco1, which holds the figures); setup met in every mode and corner.
+"top ECO 7" is the second round (variant eco2), with its own final report
+(flow SDC). "top rebuild s-o 1" is a whole sign-off run on it without
+--record (out folder trial/rebuild_eco2), so it writes nothing to
+signoff.csv; its levels and record checks also fail, because the lane's own
+run is not in the rebuild's build folder.

@@ -47,6 +47,21 @@ picoseconds at FF. What stands:
   hours for the lane, 2.3 for the top's base flow, 4.5 for its three ECO
   rounds and about 2 for the sign-off runs and own checks, is longer than a
   working session), and so no release 1.0.
+- In progress on branch rebuild (d7166c0 to 6a07ba6,
+  runs/gso_top_rebuild.rst): the top rebuilt with the ECO hooks' fixes moved
+  to their source (stitching, tree supplies, the flow SDC's scan_en bound,
+  the ECO's dont-use list) and the lanes balanced to their mean register
+  latency. Its first ECO round reached GDS 3 hours 16 minutes after
+  synthesis started, but missed hold (-23.7 ps at FF), port skew (66.2 ps)
+  and two slew pins behind the ECO's clock repeater, whose wires that round
+  could only estimate. After a second round (4 hours 40 minutes in all) a
+  whole sign-off run without --record passes 26 checks (drc, lvs, equiv, rtl
+  and electrical among them, setup +23.5 ps) and fails slack by 3.6 ps of
+  hold at FF on one scan input and clocks on port skew (66.4 ps at
+  stage3_key[182]); levels and record fail only because the lane's run lies
+  outside that work tree. The rebuild has not replaced the final top. The
+  branch now places the repeater at the end of the tree stage (not yet run
+  in a build).
 
 Every open item stands in signoff/pending. The RTL is frozen at dbf1eed with
 two later changes (Moroni-GSO specification, section RTL freeze). Figures
