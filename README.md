@@ -54,8 +54,10 @@ picoseconds at FF. What stands:
   latency. Its first ECO round reached GDS 3 hours 16 minutes after
   synthesis started, but missed hold (-23.7 ps at FF), port skew (66.2 ps)
   and two slew pins behind the ECO's clock repeater, whose wires that round
-  could only estimate. After a second round (4 hours 40 minutes in all) a
-  whole sign-off run without --record passes 26 checks (drc, lvs, equiv, rtl
+  could only estimate (run top partial s-o 4 on top ECO 6, commit 956ac76).
+  After a second round (top ECO 7, 4 hours 40 minutes in all) a whole
+  sign-off run without --record (top rebuild s-o 1, commit 956ac76) passes
+  26 checks (drc, lvs, equiv, rtl
   and electrical among them, setup +23.5 ps) and fails slack by 3.6 ps of
   hold at FF on one scan input and clocks on port skew (66.4 ps at
   stage3_key[182]); levels and record fail only because the lane's run lies
