@@ -8,9 +8,9 @@ with the change that it led to. Rows R1 to R11 come from the first review
 and rows S1 to S6 from the second, made on the trial netlist. The design in
 the Moroni-GSO specification holds all their fixes.
 
-Rows C1 to C23 are the faults that the layout and sign-off runs of closure
+Rows C1 to C24 are the faults that the layout and sign-off runs of closure
 found, kept in the same form. They were not found by a review. Each names
-the run that showed it. The runs of C1 to C13 and C15 to C23 are recorded in
+the run that showed it. The runs of C1 to C13 and C15 to C24 are recorded in
 runs/, and C14 was found when the unit benches were built again for this table.
 
 A finding is high when wrong data, a reused nonce or a lost datagram reaches
@@ -28,9 +28,12 @@ own pass line, and all twelve runs pass on the same RTL (among them 5,182
 register accesses, 14 MBIST runs through the TAP, 6,851 records through
 segmenter and dispatch, and 4,488 flow-state lookups). The
 layouts named below as previous are lane ECO 2 (lane sign-off 2) and the
-first top ECO round (top sign-off run 1). The final layouts are lane ECO 3
-(lane sign-off 4) and the rebuilt top's third ECO round (top sign-off
-run 4), both SIGNOFF PASS.
+first top ECO round (top sign-off run 1). The final layouts are those of
+make signoff 1 (84a0536, runs/make_signoff_1.rst): lane ECO 3 rebuilt byte
+for byte (lane sign-off 5) and the top built by main's flow through one ECO
+round and the threshold-flavor stage (top sign-off 6), both SIGNOFF PASS.
+The top's layout before it, the third ECO round of an older flow (top
+sign-off run 4), is named below where a row was judged on it.
 
 Reviews of the plan
 -------------------
@@ -542,10 +545,14 @@ Findings of closure
        (lanes 0 and 1 read 25 ps early). On branch rebuild the views carry
        the mean latency, every chain is balanced twice in the tree stage
        and again in the ECO on the extracted wires: the four lanes lie
-       within 3 ps of each other and 3 to 5 ps of due. Flat timing has not
-       run on that layout.
+       within 3 ps of each other and 3 to 5 ps of due. In make signoff 1,
+       on main's flow, flat hold meets in every mode at both corners
+       (+3.0 ps at FF, equal to the top's sign-off figure) and no
+       ingress input misses; the lanes then sit 6.2 ps early to 1.3 ps
+       late at FF, 12.3 to 17.4 ps late at SS (C24).
      - make flat-timing on top sign-off runs 3 and 4 (runs/gso_top_closure.rst)
-     - open
+       and in make signoff 1 (runs/make_signoff_1.rst)
+     - fixed for hold; the skew that remains is C24
    * - C21
      - The ECO's scan-head move looked only for heads clocked late. After
        the rebuild's ECO round, chain 4's head u_flow_state.dsc_west_seq[11]
@@ -554,13 +561,14 @@ Findings of closure
      - medium
      - The move now also takes a core_clk head clocked more than 50 ps
        before the flops' mean to a flop down its chain within 40 ps before
-       it (4cb7c08; chosen in a probe session, not yet in a build). On the
-       routed layout, where that move needs a new route, the
-       threshold-flavor stage gives such a head's leaf buffer a slower
-       flavor (flow/gso_top/vt_scan_heads.tcl).
+       it (4cb7c08). On the routed layout, where that move needs a new
+       route, the threshold-flavor stage gives such a head's leaf buffer a
+       slower flavor (flow/gso_top/vt_scan_heads.tcl). In make signoff 1
+       the round moved chains 0, 4 and 35 and the stage slowed chain 7's
+       leaf (50.3 ps early); port skew 41.5 ps at the worst.
      - sign-off's clocks check (top partial s-o 5, trial/trial_vt; passes
-       in top partial s-o 6 and in top sign-off run 5)
-     - fixed in the last stage; the round's move not yet in a build
+       in top partial s-o 6, top sign-off run 5 and top sign-off 6)
+     - fixed
    * - C22
      - make in an empty build folder found no rule for the lane ECO's
        final database, which the lane's views read; every earlier build
@@ -583,6 +591,32 @@ Findings of closure
        outline and pins, with no metal change (flow/common/vt_swap.tcl,
        6af6a86): seven cells on the rebuilt round; electrical 25 of 25 and
        slack 84 of 84 in a whole sign-off run on it (trial/trial_vt).
+       In make signoff 1 the stage swapped seven cells (setup -14.4 to
+       +20.5 ps in the flow's view, no slew pin over); top sign-off 6
+       passes electrical 25 of 25 and slack 84 of 84 (setup +17.5 ps).
      - sign-off's electrical and slack checks (top partial s-o 5,
-       trial/trial_vt)
-     - fixed on the rebuilt layout, not yet on a signed one
+       trial/trial_vt, top sign-off 6)
+     - fixed
+   * - C24
+     - Flat, the port registers inside lanes 0 and 2 sit 51.6 and 52.7 ps
+       after the mean of the top registers that face them at SS (limit
+       50), in make signoff 1's layouts; at FF the boundary stays within
+       31 ps. Three parts add up: the top registers facing lanes 0 and 2
+       are clocked 15.8 to 17.6 ps before the top's mean, at which the lane
+       balance aims; the lanes' pins read 4.9 to 13.6 ps after due flat;
+       and lanes 0 and 2 read their insertion 6.6 and 9.2 ps longer than
+       the mean register latency of the lane's slow view, which is written
+       with an ideal edge at the clock pin: their chains end in a BUFx2
+       and a BUFx4 with 83 and 68 ps of slew at SS, those of lanes 1 and
+       3, within 0.5 ps, in a BUFx8 with 29 and 33 ps. Setup and hold meet
+       flat everywhere.
+     - medium
+     - Not mended. Candidate fixes, none run: balance each lane's pin
+       against the mean of the top registers that face it as well as the
+       top's mean, write the lane view's latency with the edge that the
+       top's chain gives, and end every chain on the same strong buffer.
+       Hold on the lane outputs at FF (5.1 ps flat at the least) bounds
+       how much earlier a lane may be clocked.
+     - make flat-timing and make clock-check in make signoff 1
+       (runs/make_signoff_1.rst)
+     - open

@@ -7,10 +7,13 @@ one for each 50 GbE port. The block is fed from bumps directly, uses every
 metal layer up to M9 and leaves no routing resource over its area to the
 chip. Coordinates are in um from the block's lower-left corner, north up.
 
-Measured figures come from the final layouts, lane ECO 3 (lane sign-off 4)
-and the top's third ECO round (top sign-off run 4), both SIGNOFF PASS and
-recorded in runs/, unless a row says otherwise. The block is not yet signed
-off from one make signoff on a clean checkout (README). The LEF abstract of
+Measured figures come from the final layouts that make signoff 1 built
+from a clean checkout (commit 84a0536, runs/make_signoff_1.rst): lane ECO 3
+(lane sign-off 5, byte for byte the layout of lane sign-off 4) and the top
+after its ECO round and threshold-flavor stage (top sign-off 6), both
+SIGNOFF PASS and recorded in runs/, unless a row says otherwise. The block
+is not signed off: the project's flat timing fails on the port-register
+skew at two lane boundaries (README). The LEF abstract of
 the final layout is the reference for every coordinate.
 
 Outline
@@ -244,20 +247,20 @@ the chip's and is not part of these shares.
      - value
      - run
    * - workload power, gso_top with its lanes
-     - 172.5 mW
-     - top sign-off run 4
+     - 172.3 mW
+     - top sign-off 6
    * - workload power, one gso_lane
      - 28.0 mW
-     - lane sign-off 4
+     - lane sign-off 5
    * - MBIST power
      - 145.4 mW top, 20.6 mW lane, below the workload at both levels
      - MBIST power runs on the layouts of those runs (make check-power)
    * - top drop at workload power
      - VDD 1.52%, VSS 1.49%
-     - top sign-off run 4
+     - top sign-off 6
    * - lane drop at workload power
      - VDD 0.240%, VSS 0.281%
-     - lane sign-off 4
+     - lane sign-off 5
    * - drops at 1.25 times the greater power
      - top 1.896% (share 2.5%), both levels 2.247% (at most 3%)
      - make check-power on those runs
@@ -282,8 +285,8 @@ Clocks
    * - core_clk
      - 1.0 GHz
      - 100 MHz
-     - 155 to 511 ps
-     - 103 to 375 ps
+     - 338 to 502 ps
+     - 232 to 361 ps
    * - reg_clk
      - 200 MHz
      - 100 MHz
@@ -292,12 +295,12 @@ Clocks
    * - tck
      - 50 MHz
      - 50 MHz
-     - 111 to 120 ps
-     - 80 to 88 ps
+     - 111 to 122 ps
+     - 80 to 89 ps
 
 The insertion delays are the shortest and longest clock tree paths in the
-Liberty views that ``make handoff`` wrote from the top's third ECO round
-(the layout of top sign-off run 4), one corner a session. The three clocks are asynchronous to each
+Liberty views that ``make handoff`` wrote in make signoff 1 from the
+layout of top sign-off 6, one corner a session. The three clocks are asynchronous to each
 other in functional use, and the block synchronizes every crossing.
 Uncertainty is 30 ps for setup and 8 ps for hold on every clock.
 
@@ -308,19 +311,20 @@ check in that mode.
 
 The lanes are clocked early. The top's tree reaches each lane's core_clk pin
 ahead of the mean arrival at the top's registers by the lane's insertion
-delay, taken as the midpoint of the shortest and longest clock tree path in
-the lane's Liberty view at each corner (206.7 to 216.2 ps at the slow corner and 133.8 to 136.6 ps at the fast corner, as make flat-timing reads them for the four lanes of the final top). Each lane is fed from
-the clock port apart from the register tree, and buffers at its pin set its
-arrival at every corner. Lane and top registers are then clocked together,
+delay, taken as the mean register latency that the lane's views record at
+each corner (206.9 ps at the slow corner and 138.3 ps at the fast corner;
+make flat-timing reads 206.6 to 216.1 ps and 133.8 to 136.5 ps for the four
+lanes of the final top). Each lane is fed from the clock port apart from
+the register tree, and buffers at its pin set its arrival at every corner. Lane and top registers are then clocked together,
 which keeps hold at the lane boundary from needing thousands of delay cells.
-The balance is not exact. On the final top (flat timing on the layout of
-top sign-off run 4) the lanes' registers are 3.4 to 32.6 ps early against
-the top's mean at the slow corner and 9.7 to 40.6 ps at the fast corner,
-lane 1 the earliest; the boundary registers stay within the 50 ps
-port-register skew (46.6 ps at the worst, lane 1) and make clock-check
-passes. Flat, the mean that the port budgets count from then lies about
-16 ps before the top's own, so flat timing reads the top's input hold that
-much harsher than the top's sign-off (Moroni-GSO design review, C20).
+The balance is not exact. On the final top (make flat-timing in make
+signoff 1) the lanes' registers are 12.3 to 17.4 ps late against the top's
+mean at the slow corner and 6.2 ps early to 1.3 ps late at the fast corner.
+Flat setup and hold meet in every mode at both corners, but at the slow
+corner the port registers inside lanes 0 and 2 sit 51.6 and 52.7 ps after
+the mean of the top registers that face them, against the 50 ps
+port-register skew, and make clock-check fails (Moroni-GSO design review,
+C24).
 
 The clock pins of the six SRAMs at the top stay on the tree builder's own
 tree (flow/gso_top/clock_prepare.tcl takes only the lanes' clock pins off

@@ -1201,21 +1201,18 @@ These points are known and accepted for now.
 * The lane's scan ports have no port buffers, because the chains are
   stitched after the flow buffers the ports, and sign-off's electrical check
   lists the 18 that switch.
-* Flat timing of the final top misses hold at FF by 1.4 ps in every mode
-  on eight in_tdata inputs into u_ingress.skid_data, where the top's
-  sign-off passes. Flat, the port budgets count from the
-  mean clock arrival over the lanes' registers too, which are clocked up to
-  40 ps before the top's mean (R10 not met exactly); Moroni-GSO design
-  review, C20.
-* Three faults of the signed top's build are mended in ECO hooks rather
-  than at their source: the stage3 clock branch that runs round the key
-  SRAMs (C15), eco.tcl's missing dont-use list (C17, also in the lane's
-  ECO) and the stitching's check of a first stage at a clock change (C18).
-  The flow now on main fixes them at their source and needs one ECO round
-  and a threshold-flavor stage (runs/gso_top_rebuild.rst); its rebuilt top
-  fails sign-off's clocks check by 0.8 ps of port skew at one scan chain
-  head (C21), whose mend has not yet run in a build. One make signoff from
-  a clean checkout (about 7 hours with that flow) has not run.
+* Flat timing of the final top (make signoff 1, 84a0536) meets setup and
+  hold in every mode at both corners, but at SS the port registers inside
+  lanes 0 and 2 sit 51.6 and 52.7 ps after the mean of the top registers
+  that face them, against the 50 ps port-register skew; make flat-timing
+  and make clock-check fail on it (Moroni-GSO design review, C24). The
+  lane balance aims at the mean over all top registers and reads the
+  lane's insertion from a view written with an ideal clock edge.
+* The final top's margins are small: hold +3.0 ps at FF at stage3_key from
+  the key SRAMs, setup +17.5 ps at SS on out_tready into the egress skid
+  buffer (top sign-off 6). make signoff takes about 5 hours from a clean
+  checkout with the lane's build at hand, and about 7 hours with the lane
+  from synthesis.
 * Six mutant survivors remain on the RTL with the two changes after the
   freeze, three at each level in sign-off's default draw. None of them
   changes what this specification defines at a port, for the reasons in the

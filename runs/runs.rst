@@ -76,6 +76,13 @@ top rebuild s-o 2    4cb7c08   signoff run      +15.5       n/a       +4.5    n/
 top Vt swap 2        22cfb9b   final (GDS)      +20.5       0.0       +4.5    n/a       0          8 cells swapped                  gso_top_rebuild.rst
 top partial s-o 6    22cfb9b   signoff --only   +16.3       n/a       +4.5    n/a       n/a        slack, electrical, clocks pass   gso_top_rebuild.rst
 top sign-off 5       7108816   signoff run      +16.3       n/a       +4.5    n/a       0          28 pass; routing killed (-9)     gso_top_rebuild.rst
+lane sign-off 5      84a0536   signoff run      +21.2       n/a       +4.7    n/a       0          SIGNOFF PASS, 27 checks          make_signoff_1.rst
+top global route 5   84a0536   global route     +0.8        0.0       n/a     0         n/a        1,232 hold buffers               make_signoff_1.rst
+top route 5          84a0536   detailed route   -1.7        n/a       -33.7   n/a       1,265      57 min at 11 threads, 2 rounds   make_signoff_1.rst
+top ECO 9            84a0536   final (GDS)      -14.4       -14.9     +3.0    n/a       0          2,717 cells, 2,411 hold buffers  make_signoff_1.rst
+top Vt swap 3        84a0536   final (GDS)      +20.5       0.0       +3.0    n/a       0          7 cells swapped                  make_signoff_1.rst
+top sign-off 6       84a0536   signoff run      +17.5       n/a       +3.0    n/a       0          SIGNOFF PASS, 28 checks          make_signoff_1.rst
+flat timing s-o 6    84a0536   own check        +5.7        0.0       +3.0    n/a       n/a        fails boundary skew (52.7 ps)    make_signoff_1.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
@@ -140,3 +147,14 @@ electrical and clocks on top Vt swap 2 (trial/trial_vt2_partial), and "top
 sign-off 5" is the whole run with --record on top Vt swap 2 (variant
 eco_vt), whose routing check's rule tile was killed; its figures were not
 kept in signoff.csv.
+
+"lane sign-off 5" to "flat timing s-o 6" are one make signoff in a fresh
+clone of 84a0536 with an empty build folder (the lane's build from lane
+clean 1 already in it), no make -o: the lane's and the top's sign-off runs
+with --record, and the own checks. "top route 5" gives the flow SDC's slack
+that the ECO round read at its start, "top ECO 9" its own final report
+(flow SDC; hold from the threshold-flavor stage's first reading), "top Vt
+swap 3" the stage's own figures, and "flat timing s-o 6" make flat-timing on
+the layouts of lane sign-off 5 and top sign-off 6 (setup at SS in func,
+hold at FF); its hold and setup meet everywhere and it fails on the lane
+boundary's port-register skew at SS.
