@@ -169,3 +169,29 @@ Not checked
   single stuck bit, were planted. Coupling and address faults were not.
 - The sweep of the config words after the run and the reopening of in_tready
   are not checked here. The RTL bench's mbist run checks them.
+
+make signoff 1
+--------------
+
+make mbist-sim ran again inside make signoff 1 (commit 84a0536) on the final
+top of top sign-off 6 with the lane of lane sign-off 5::
+
+  macro              bit  clean  fault
+  lane 0 buffer A      2  pass   pass
+  lane 0 buffer B      3  pass   pass
+  lane 1 buffer A      4  pass   pass
+  lane 1 buffer B      5  pass   pass
+  lane 2 buffer A      6  pass   pass
+  lane 2 buffer B      7  pass   fail   (planted)
+  lane 3 buffer A      8  pass   pass
+  lane 3 buffer B      9  pass   pass
+  key bank 0          10  pass   pass
+  key bank 1          11  pass   pass
+  sequence bank 0     12  pass   pass
+  sequence bank 1     13  pass   pass
+  config bank 0       14  pass   pass
+  config bank 1       15  pass   pass
+  clean run: MBIST_STATUS 0a070001, 2567 cycles; done 2960.0 ns after the start's Update-DR, 13 polls; 4050.0 ns simulated in 227 s
+  fault run: MBIST_STATUS 0a070081, 2567 cycles; done 2960.0 ns after the start's Update-DR, 13 polls; 4050.0 ns simulated in 213 s
+  fault run: STUCK_AT mbist_tb.dut.u_lane2.u_buffer_b.u_mem word 90 bit 37 at 0
+  MBIST PASS 14 of 14 macros in 2567 cycles; the stuck-at fault in lane 2 buffer B is reported for it alone

@@ -125,3 +125,18 @@ Not checked
 The simulation has no delays, so it proves the stitching and the latches'
 phases, not shift timing, which sign-off's shift mode covers. Capture is not
 simulated.
+
+make signoff 1
+--------------
+
+make scan-shift-lane and make scan-shift-top ran again inside make signoff 1
+(commit 84a0536) on the final layouts of lane sign-off 5 and top sign-off 6::
+
+  scan: gso_lane, 16 chains, 3791 of 3791 scan flops traced, 236 to 237 flops a chain (99.6% of the longest), 16 lockup latches, 538 shift cycles at 100 MHz
+  SCAN PASS 16 chains
+  scan: gso_top, 64 chains, 21727 of 21727 scan flops traced, 338 to 340 flops a chain (99.4% of the longest), 130 lockup latches, 744 shift cycles at 100 MHz
+  SCAN PASS 64 chains
+
+The totals are those of the earlier layouts above; the per-chain rows of
+this run (every one PASS) were not compared row by row with the tables
+above, which were read on the earlier top.

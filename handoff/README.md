@@ -8,7 +8,16 @@ origin.
 
 | file | layout | commit |
 |---|---|---|
-| gso_lane_pins.csv | lane ECO 3, signed in lane sign-off 4 | 19da3f9 |
-| gso_top_pins.csv | top ECO 5 (the third ECO round), the layout of top sign-off run 4 | 943adfd |
+| gso_lane_pins.csv | lane ECO 3, signed in lane sign-off 4 and lane sign-off 5 | 19da3f9 |
+| gso_top_pins.csv | the top after its ECO round and threshold-flavor stage, signed in top sign-off 6 (make signoff 1) | 84a0536 |
 
-The top's file (523 pins) was written at commit 943adfd by the top's rule of `make handoff`, with make told (-o) to take the third round's GDS as it was built.
+Both files were first written at the commits of earlier layouts (the top's
+at 943adfd, from the third ECO round of an older flow, with make told (-o)
+to take that round's GDS as built). make signoff 1 (commit 84a0536, a clean
+checkout with an empty build folder, no make -o) ran `make handoff` on the
+final layouts of both levels, and the pin orders it wrote are byte for byte
+the committed files (523 pins at the top, 705 at the lane).
+
+`make handoff` gives one SPEF a level, the flow's final extraction; the
+per-corner SPEF that sign-off extracts (build/signoff/NAME/parasitics) is
+not yet part of it.
