@@ -110,7 +110,25 @@ Flat timing meets setup and hold in every mode at both corners: setup
 +5.7 ps at SS in func and mbist (+491.7 ps in shift and capture), hold
 +20.2 ps at SS and +3.0 ps at FF; every lane-boundary path meets (hold
 5.1 ps at the least, u_lane1/u_drain.ct_data[71] into
-u_egress.lane_data[199] at FF). Both verdicts fail on the port-register
+u_egress.lane_data[199] at FF). The worst flat setup path is the top's
+sign-off worst one, out_tready into u_egress.u_skid.out_tdata[9] (+17.5 ps
+there), read in a probe sta session that ran scripts/flat_timing.tcl with
+a report_checks at its end::
+
+  Startpoint: out_tready (input port clocked by core_clk)
+  Endpoint: u_egress.u_skid.out_tdata[9]$_DFFE_PP_
+   472.1  472.1   clock network delay (propagated)
+   400.0  872.1 ^ input external delay
+          1350.6   data arrival time
+   405.8 1405.8   clock network delay (propagated)
+          1356.4   data required time
+             5.7   slack (MET)
+
+Flat, the port budgets count from the register nearest the mean over the
+lanes' registers too (u_lane2/u_gcm.cipher_block[47] at 441.1 ps at SS),
+and the lanes sit 12 to 17 ps after the top's mean there, so the input's
+budget starts about 10 ps later than in the top's own sign-off: the
+mechanism of C20 with the lanes late instead of early. Both verdicts fail on the port-register
 skew at the lane boundary, at SS only, in func and mbist::
 
   FAIL port-register skew u_lane0/boundary core_clk: 51.6 ps over 50 ps at u_lane0/u_drain.ct_data[58]$_DFFE_PP_
