@@ -209,3 +209,26 @@ if {$mode eq "flow"} {
   # are no such latches.
   set_false_path -from [get_cells scan_lockup_*_lane]
 }
+
+# hold margin behind the lanes' outputs
+if {$mode eq "flow"} {
+  # The lanes are timing views here, and flat timing reads the hold of a
+  # lane's output paths lower than the views do: lane 1's u_drain.ct_data[71]
+  # into u_egress.lane_data[199] at FF held 5.1 ps flat on make signoff 1's
+  # final layout and 15.5 ps in the flow's view on its ECO round's
+  # extraction, lane 2's worst 8.7 ps against 15.1 ps (Moroni-GSO design
+  # review, C24). The flow therefore repairs hold into the top registers
+  # that capture lane outputs with 10 ps more uncertainty than elsewhere;
+  # sign-off keeps the limits' 8 ps.
+  set lane_outputs [get_pins -quiet -filter "direction == output" u_lane*/*]
+  if {[llength $lane_outputs]} {
+    set lane_captures {}
+    foreach pin [get_fanout -from $lane_outputs -endpoints_only -flat] {
+      set clock_pin [sta::find_pin [get_full_name [$pin instance]]/CLK]
+      if {$clock_pin ne "NULL"} {
+        lappend lane_captures $clock_pin
+      }
+    }
+    set_clock_uncertainty -hold 18 $lane_captures
+  }
+}

@@ -318,20 +318,24 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(LANE_VIEWS)/gso
 # stage mends them with no metal change, by swapping cells to a faster
 # threshold flavor of the same outline and pins (flow/common/vt_swap.tcl),
 # with a setup margin of 15 ps for sign-off's extraction, which read the
-# out_tready path 5 ps slower than the flow. A chain head still clocked too
-# early gets a slower leaf buffer (flow/gso_top/vt_scan_heads.tcl).
+# out_tready path 5 ps slower than the flow. Each lane's clock chain first
+# gets faster flavors while the lane stands too long after the top registers
+# that face it at the slow corner, within a hold margin on the lane's outputs
+# (flow/gso_top/vt_lane_clock.tcl, design review C24), and a chain head still
+# clocked too early gets a slower leaf buffer (flow/gso_top/vt_scan_heads.tcl).
 TOP_FINAL_VARIANT = eco_vt
+TOP_VT_HOOKS = $(addprefix $(CURDIR)/flow/gso_top/,vt_lane_clock.tcl vt_scan_heads.tcl)
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/gso_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/gso_top/$(TOP_FINAL_VARIANT)
 
-$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/common/vt_swap.tcl flow/gso_top/vt_scan_heads.tcl \
-    flow/common/clock_root.tcl constraints/gso_top.sdc
+$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/common/vt_swap.tcl $(TOP_VT_HOOKS) \
+    flow/gso_top/lane_balance.tcl flow/common/clock_root.tcl constraints/gso_top.sdc $(TOP_TIMING_VIEWS)
 	mkdir -p $(@D)
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 	ECO_SOURCE_DIR=$(TOP_ECO_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
 	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SWAP_LIMIT=200 \
-	  ECO_VT_HOOKS=$(CURDIR)/flow/gso_top/vt_scan_heads.tcl \
+	  ECO_VT_HOOKS="$(TOP_VT_HOOKS)" \
 	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl \
 	  RUN_LOG_NAME_STEM=6_vt_swap >/dev/null
 	grep -h "^vt swap" $(TOP_FINAL_LOGS)/6_vt_swap.log
@@ -356,15 +360,18 @@ top-final: $(TOP_RESULTS)/6_final.gds
 check-floorplan-top: $(TOP_WORK)/place.odb
 	DESIGN_ODB=$< FLOW_CONFIG=$(TOP_CONFIG) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl </dev/null
 
-# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF,
-# SDC and pin order
+# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF
+# per corner, SDC and pin order. The kit has one extraction model
+# (rcx_patterns.rules, one process corner) and one set of layer resistances
+# and capacitances, so the SPEF of each corner is the same final extraction,
+# named for the corner whose Liberty it goes with.
 HANDOFF = $(CURDIR)/build/handoff
 
 $(HANDOFF)/gso_lane/handoff.stamp: $(LANE_VIEWS)/views.stamp $(LANE_FINAL_RESULTS)/6_final.gds flow/common/pin_order.tcl
 	mkdir -p $(@D)
 	cp $(addprefix $(LANE_VIEWS)/,$(LANE_VIEW_FILES)) $(@D)
 	cp $(LANE_FINAL_RESULTS)/6_final.v $(@D)/gso_lane.v
-	cp $(LANE_FINAL_RESULTS)/6_final.spef $(@D)/gso_lane.spef
+	for corner in slow fast typical; do cp $(LANE_FINAL_RESULTS)/6_final.spef $(@D)/gso_lane_$$corner.spef || exit 1; done
 	cp constraints/gso_lane.sdc $(@D)/gso_lane.sdc
 	PIN_ORDER_FILE=$(@D)/gso_lane_pins.csv $(LANE_ORFS) FLOW_VARIANT=$(LANE_FINAL_VARIANT) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/pin_order.tcl RUN_LOG_NAME_STEM=pin_order >/dev/null
@@ -382,7 +389,7 @@ $(HANDOFF)/gso_top/handoff.stamp: $(TOP_FINAL_RESULTS)/6_final.gds flow/common/a
 	done
 	cp $(TOP_FINAL_RESULTS)/6_final.gds $(@D)/gso_top.gds
 	cp $(TOP_FINAL_RESULTS)/6_final.v $(@D)/gso_top.v
-	cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/gso_top.spef
+	for corner in slow fast typical; do cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/gso_top_$$corner.spef || exit 1; done
 	cp constraints/gso_top.sdc $(@D)/gso_top.sdc
 	PIN_ORDER_FILE=$(@D)/gso_top_pins.csv $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/pin_order.tcl \
 	  RUN_LOG_NAME_STEM=pin_order >/dev/null

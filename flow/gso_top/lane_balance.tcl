@@ -8,6 +8,13 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set ::balance_sizes {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# The buffer that drives a lane's pin is a strong one. The lane's views give
+# its register latency for an ideal edge at the pin; in make signoff 1 the
+# chains that ended in a BUFx2 and a BUFx4 gave 83 and 68 ps of slew at SS,
+# and those lanes read their insertion 9.2 and 6.6 ps longer than the view,
+# while the two that ended in a BUFx8 (29 and 33 ps) read within 0.5 ps
+# (Moroni-GSO design review, C24).
+set ::balance_pin_sizes {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL}
 
 proc lane_latency {corner} {
   set name $::env(LANE_VIEWS)/gso_lane_$corner.latency
@@ -115,10 +122,17 @@ proc estimate_nets {nets} {
 }
 
 # each size in turn on one chain buffer, which keeps the best
-proc balance_size {lane buffer error} {
+proc balance_size {lane buffer error {sizes {}}} {
+  if {![llength $sizes]} {
+    set sizes $::balance_sizes
+  }
   set best [[$buffer getMaster] getName]
+  if {[lsearch -exact $sizes $best] < 0} {
+    set best [lindex $sizes 0]
+    set error inf
+  }
   set nets [list [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]]
-  foreach size $::balance_sizes {
+  foreach size $sizes {
     $buffer swapMaster [[ord::get_db] findMaster $size]
     estimate_nets $nets
     set trial [balance_error $lane]
@@ -153,9 +167,10 @@ proc balance_report {lane buffers} {
 
 # Buffers are added at the pin while it is early, then each is sized again
 # now that the ones after it are known. The first buffer of a new chain stays
-# whatever it does to the error: next to the pin, it gives every lane the same
-# sharp edge and so the same insertion delay (at the end of a long feed wire
-# a lane read 228 ps at SS in flat timing, the others 210 ps).
+# whatever it does to the error, and the buffer next to the pin is always one
+# of the strong sizes: it gives every lane the same sharp edge and so the
+# same insertion delay (at the end of a long feed wire a lane read 228 ps at
+# SS in flat timing, the others 210 ps; C24 for chains that ended weak).
 proc balance_chain {lane buffers} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -163,11 +178,16 @@ proc balance_chain {lane buffers} {
   set pin [$inst findITerm core_clk]
   set box [$inst getBBox]
 
+  # a chain built before (the tree stage's second pass, the ECO) first gets
+  # its strong pin driver, so that the buffers added below see its delay
+  if {[llength $buffers]} {
+    balance_size $lane [lindex $buffers end] inf $::balance_pin_sizes
+  }
   set error [balance_error $lane]
   while {$error > 0 || [llength $buffers] == 0} {
     set feed [$pin getNet]
     lassign [$pin getAvgXY] found x y
-    set master [[ord::get_db] findMaster [lindex $::balance_sizes 0]]
+    set master [[ord::get_db] findMaster [lindex $::balance_pin_sizes 0]]
     set sides [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
     switch [lsearch $sides [tcl::mathfunc::min {*}$sides]] {
       0 { set x [expr {[$box xMin] - 2 * $dbu - [$master getWidth]}] }
@@ -187,10 +207,12 @@ proc balance_chain {lane buffers} {
     $pin connect $net
     estimate_nets [list $feed $net]
 
+    # the new buffer drives the pin, and the one that drove it before may
+    # now take any size
     if {[llength $buffers] == 0} {
-      set next [balance_size $lane $buffer inf]
+      set next [balance_size $lane $buffer inf $::balance_pin_sizes]
     } else {
-      set next [balance_size $lane $buffer $error]
+      set next [balance_size $lane $buffer $error $::balance_pin_sizes]
     }
     if {[llength $buffers] > 0 && abs($next) >= abs($error)} {
       $pin disconnect
@@ -205,7 +227,11 @@ proc balance_chain {lane buffers} {
   }
 
   foreach buffer $buffers {
-    set error [balance_size $lane $buffer $error]
+    if {$buffer eq [lindex $buffers end]} {
+      set error [balance_size $lane $buffer $error $::balance_pin_sizes]
+    } else {
+      set error [balance_size $lane $buffer $error]
+    }
   }
   balance_report $lane $buffers
   return $buffers
