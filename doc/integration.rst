@@ -570,8 +570,12 @@ Views
      - final netlist, lanes as instances
      - final netlist
    * - SPEF
-     - final layout
-     - final layout
+     - gso_top_slow.spef, gso_top_fast.spef, gso_top_typical.spef: the
+       final layout's extraction, one file per corner; the kit has one
+       extraction model and one set of layer RC values, so the three carry
+       the same parasitics
+     - gso_lane_slow.spef, gso_lane_fast.spef, gso_lane_typical.spef, as
+       for the top
    * - SDC
      - func, shift, capture and mbist, chosen by SIGNOFF_MODE
      - func, shift, capture and mbist, chosen by SIGNOFF_MODE

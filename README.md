@@ -106,7 +106,7 @@ package rumur.
 | `make lane-place`, `make top-place` | the flow of one level through detailed placement |
 | `make lane-final`, `make lane-eco`, `make top-final`, `make top-eco` | routing, fill, final report and GDS; the ECO on each level's routed database (the top's one ECO round, then its threshold-flavor stage on the routed round) |
 | `make lane-abstract` | the lane's LEF and Liberty views, one corner a session |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order of both levels in build/handoff |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and pin order of both levels in build/handoff |
 | `make signoff` | every level to GDS, `signoff run` at the lane and the top, and the project's own checks below |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make unit` | every unit bench in tb/unit (outside CI), each judged on its own pass line |

@@ -18,6 +18,11 @@ checkout with an empty build folder, no make -o) ran `make handoff` on the
 final layouts of both levels, and the pin orders it wrote are byte for byte
 the committed files (523 pins at the top, 705 at the lane).
 
-`make handoff` gives one SPEF a level, the flow's final extraction; the
-per-corner SPEF that sign-off extracts (build/signoff/NAME/parasitics) is
-not yet part of it.
+`make handoff` writes one SPEF per corner for each level (NAME_slow.spef,
+NAME_fast.spef, NAME_typical.spef in build/handoff/NAME), each the flow's
+final extraction of that level: the kit has one extraction model
+(rcx_patterns.rules) and one set of layer RC values, so the three files of a
+level are the same file, each named for the corner whose Liberty
+they go with. Sign-off extracts each corner itself (build/signoff/NAME/parasitics), with
+the same model: in top sign-off 6 its SS and FF files were byte for byte the
+same.
