@@ -611,12 +611,16 @@ Findings of closure
        3, within 0.5 ps, in a BUFx8 with 29 and 33 ps. Setup and hold meet
        flat everywhere.
      - medium
-     - Not mended. Candidate fixes, none run: balance each lane's pin
-       against the mean of the top registers that face it as well as the
-       top's mean, write the lane view's latency with the edge that the
-       top's chain gives, and end every chain on the same strong buffer.
-       Hold on the lane outputs at FF (5.1 ps flat at the least) bounds
-       how much earlier a lane may be clocked.
+     - Mended in 51fdb1d: the buffer driving each lane's clock pin is a
+       BUFx8 (L or SL); the flow SDC gives the top registers that capture
+       lane outputs 18 ps of hold uncertainty (flat read lane 1's worst
+       output path 5.1 ps against 15.5 ps in the flow's view); the
+       threshold-flavor stage swaps a lane's chain buffers to faster
+       flavors while the lane stands more than 12 ps after the top
+       registers facing it at the slow corner, keeping 5 ps of hold on the
+       lane's outputs (runs/lane_clock_trial.rst). In make signoff 2 the
+       lane-boundary skew is 31.3 to 36.7 ps at SS and 19.7 to 25.5 ps at
+       FF; flat hold 1.4 ps at FF at the least.
      - make flat-timing and make clock-check in make signoff 1
-       (runs/make_signoff_1.rst)
-     - open
+       (runs/make_signoff_1.rst) and make signoff 2 (runs/make_signoff_2.rst)
+     - fixed

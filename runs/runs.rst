@@ -83,6 +83,13 @@ top ECO 9            84a0536   final (GDS)      -14.4       -14.9     +3.0    n/
 top Vt swap 3        84a0536   final (GDS)      +20.5       0.0       +3.0    n/a       0          7 cells swapped                  make_signoff_1.rst
 top sign-off 6       84a0536   signoff run      +17.5       n/a       +3.0    n/a       0          SIGNOFF PASS, 28 checks          make_signoff_1.rst
 flat timing s-o 6    84a0536   own check        +5.7        0.0       +3.0    n/a       n/a        fails boundary skew (52.7 ps)    make_signoff_1.rst
+lane sign-off 6      51fdb1d   signoff run      +21.2       n/a       +4.7    n/a       0          SIGNOFF PASS, 27 checks          make_signoff_2.rst
+top global route 6   51fdb1d   global route     n/a         n/a       n/a     0         n/a        758 hold buffers                 make_signoff_2.rst
+top route 6          51fdb1d   detailed route   n/a         n/a       n/a     n/a       1,298      53 min at 11 threads, 2 rounds   make_signoff_2.rst
+top ECO 10           51fdb1d   final (GDS)      n/a         n/a       n/a     n/a       0          3,092 cells, 2,816 hold buffers  make_signoff_2.rst
+top Vt swap 4        51fdb1d   final (GDS)      +16.5       n/a       +10.6   n/a       0          7 cells swapped                  make_signoff_2.rst
+top sign-off 7       51fdb1d   signoff run      +25.9       n/a       +2.6    n/a       0          SIGNOFF PASS, 28 checks          make_signoff_2.rst
+flat timing s-o 7    51fdb1d   own check        +19.8       0.0       +1.4    n/a       n/a        passes, skew 36.7 ps at worst    make_signoff_2.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
@@ -120,7 +127,7 @@ signed lane (its layout unchanged since lane sign-off 4).
 "top release 1" is `signoff run signoff/gso_top.toml --release` on the
 layout of top sign-off 4 (out folder build/signoff/top_release); its working
 tree differed from af1833d only in documents and signoff/pending.
-"top place 4" to "top ECO 6" are the top rebuilt by the flow of d7166c0
+"top Vt swap 4" gives the flow view (flow SDC, with its larger hold uncertainty behind the lanes' outputs) after the stage. "top place 4" to "top ECO 6" are the top rebuilt by the flow of d7166c0
 (branch rebuild) on the views of lane sign-off 4, in a work folder of its
 own; "top route 3" gives the flow SDC's slack that the first ECO round read
 at its start, its DRC count the router's after its two rounds. "top partial
