@@ -367,10 +367,17 @@ check-floorplan-top: $(TOP_WORK)/place.odb
 # named for the corner whose Liberty it goes with.
 HANDOFF = $(CURDIR)/build/handoff
 
-$(HANDOFF)/gso_lane/handoff.stamp: $(LANE_VIEWS)/views.stamp $(LANE_FINAL_RESULTS)/6_final.gds flow/common/pin_order.tcl
+# The recipes below are the hand-off: each stamp also depends on this file,
+# so that a change of what the hand-off writes rebuilds it (make signoff 2
+# kept the lane's hand-off of make signoff 1, with one SPEF, after the recipe
+# had changed to one SPEF per corner).
+
+$(HANDOFF)/gso_lane/handoff.stamp: $(LANE_VIEWS)/views.stamp $(LANE_FINAL_RESULTS)/6_final.gds flow/common/pin_order.tcl \
+    flow/flow.mk
 	mkdir -p $(@D)
 	cp $(addprefix $(LANE_VIEWS)/,$(LANE_VIEW_FILES)) $(@D)
 	cp $(LANE_FINAL_RESULTS)/6_final.v $(@D)/gso_lane.v
+	rm -f $(@D)/gso_lane.spef
 	for corner in slow fast typical; do cp $(LANE_FINAL_RESULTS)/6_final.spef $(@D)/gso_lane_$$corner.spef || exit 1; done
 	cp constraints/gso_lane.sdc $(@D)/gso_lane.sdc
 	PIN_ORDER_FILE=$(@D)/gso_lane_pins.csv $(LANE_ORFS) FLOW_VARIANT=$(LANE_FINAL_VARIANT) \
@@ -379,7 +386,7 @@ $(HANDOFF)/gso_lane/handoff.stamp: $(LANE_VIEWS)/views.stamp $(LANE_FINAL_RESULT
 	touch $@
 
 $(HANDOFF)/gso_top/handoff.stamp: $(TOP_FINAL_RESULTS)/6_final.gds flow/common/abstract.tcl flow/common/pin_order.tcl \
-    constraints/gso_top.sdc
+    constraints/gso_top.sdc flow/flow.mk
 	mkdir -p $(@D)
 	for corner in slow fast typical; do \
 	  ABSTRACT_SOURCE=6_final VIEWS_DIR=$(@D) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
@@ -389,6 +396,7 @@ $(HANDOFF)/gso_top/handoff.stamp: $(TOP_FINAL_RESULTS)/6_final.gds flow/common/a
 	done
 	cp $(TOP_FINAL_RESULTS)/6_final.gds $(@D)/gso_top.gds
 	cp $(TOP_FINAL_RESULTS)/6_final.v $(@D)/gso_top.v
+	rm -f $(@D)/gso_top.spef
 	for corner in slow fast typical; do cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/gso_top_$$corner.spef || exit 1; done
 	cp constraints/gso_top.sdc $(@D)/gso_top.sdc
 	PIN_ORDER_FILE=$(@D)/gso_top_pins.csv $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/pin_order.tcl \

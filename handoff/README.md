@@ -9,7 +9,7 @@ origin.
 | file | layout | commit |
 |---|---|---|
 | gso_lane_pins.csv | lane ECO 3, signed in lane sign-off 4 and lane sign-off 5 | 19da3f9 |
-| gso_top_pins.csv | the top after its ECO round and threshold-flavor stage, signed in top sign-off 6 (make signoff 1) | 84a0536 |
+| gso_top_pins.csv | the top after its ECO round and threshold-flavor stage, signed in top sign-off 6 (make signoff 1) and top sign-off 7 (make signoff 2) | 84a0536 |
 
 Both files were first written at the commits of earlier layouts (the top's
 at 943adfd, from the third ECO round of an older flow, with make told (-o)
@@ -17,6 +17,9 @@ to take that round's GDS as built). make signoff 1 (commit 84a0536, a clean
 checkout with an empty build folder, no make -o) ran `make handoff` on the
 final layouts of both levels, and the pin orders it wrote are byte for byte
 the committed files (523 pins at the top, 705 at the lane).
+make signoff 2 (commit 51fdb1d, the top rebuilt from synthesis on a new
+flow, no make -o) wrote the top's pin order again, and it too is byte for
+byte the committed file; the lane's layout and hand-off were unchanged.
 
 `make handoff` writes one SPEF per corner for each level (NAME_slow.spef,
 NAME_fast.spef, NAME_typical.spef in build/handoff/NAME), each the flow's
