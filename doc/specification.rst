@@ -1196,23 +1196,15 @@ These points are known and accepted for now.
   descriptor copies, the 384-bit staging, and the egress scoreboard and
   realignment. No function was padded or cut, and GHASH_DIGIT_BITS cannot
   close the gap.
-* The lane's SLVT share at synthesis is 27.1%, above the 25% target. On the
-  routed lane after its ECO it is 20.6% of the cells.
-* The lane's scan ports have no port buffers, because the chains are
-  stitched after the flow buffers the ports, and sign-off's electrical check
-  lists the 18 that switch.
-* Flat timing of the final top (make signoff 1, 84a0536) meets setup and
-  hold in every mode at both corners, but at SS the port registers inside
-  lanes 0 and 2 sit 51.6 and 52.7 ps after the mean of the top registers
-  that face them, against the 50 ps port-register skew; make flat-timing
-  and make clock-check fail on it (Moroni-GSO design review, C24). The
-  lane balance aims at the mean over all top registers and reads the
-  lane's insertion from a view written with an ideal clock edge.
-* The final top's margins are small: hold +3.0 ps at FF at stage3_key from
-  the key SRAMs, setup +17.5 ps at SS on out_tready into the egress skid
-  buffer (top sign-off 6). make signoff takes about 5 hours from a clean
-  checkout with the lane's build at hand, and about 7 hours with the lane
-  from synthesis.
+* The final margins are small: the top's hold is +2.6 ps at FF (in_tdata[77]
+  into the ingress skid buffer, top sign-off 7), and flat timing's hold
+  +1.4 ps at FF; setup is +25.9 ps at SS at the top and +21.2 ps in the
+  lane (make signoff 2). The lane clock trim of the threshold-flavor stage
+  has no knob on lane 2, whose chain came out all SLVT; it needed none
+  (31.3 ps of lane-boundary skew against 50). make signoff takes about 4 h
+  40 min from the top's synthesis with the lane's build at hand, and about
+  7 hours with the lane from synthesis, so the lane's clean rebuild (lane
+  clean 1) and the top's (make signoff 1 and 2) ran as two runs.
 * Six mutant survivors remain on the RTL with the two changes after the
   freeze, three at each level in sign-off's default draw. None of them
   changes what this specification defines at a port, for the reasons in the
@@ -1280,6 +1272,24 @@ These points are known and accepted for now.
          lets ct_valid drop inside a datagram, and the egress takes either
          pattern. +test=backpressure reaches the case 17 to 32 times in
          each lane, so only a cycle-exact model of the lane could fail it.
+
+Weaknesses closed since they were listed
+----------------------------------------
+
+* The lane's SLVT share at synthesis is 27.1%, above the 25% target. On the
+  final lane it is 19.0% of the cells (6,943 of 36,512; make
+  check-targets-lane in make signoff 3, release 1.0), and the top's 3.9%.
+* The lane's scan ports had no port buffers, since the chains are stitched
+  after the flow buffers the ports. The lane's ECO stage on the routed
+  database now gives each scan port a buffer (flow/common/eco.tcl), and the
+  lane's electrical check reads no port that meets logic without a buffer
+  (lane release 2).
+* Flat timing of make signoff 1's top placed the port registers of lanes 0
+  and 2 51.6 and 52.7 ps after the top registers facing them at SS, against
+  50 ps (Moroni-GSO design review, C24). The lane clock balance of commit
+  51fdb1d aims at the registers facing each lane; in make signoff 2 the
+  lane-boundary skew is 31.3 to 36.7 ps at SS and make flat-timing and make
+  clock-check pass.
 
 Open figures
 ------------

@@ -90,6 +90,11 @@ top ECO 10           51fdb1d   final (GDS)      n/a         n/a       n/a     n/
 top Vt swap 4        51fdb1d   final (GDS)      +16.5       n/a       +10.6   n/a       0          7 cells swapped                  make_signoff_2.rst
 top sign-off 7       51fdb1d   signoff run      +25.9       n/a       +2.6    n/a       0          SIGNOFF PASS, 28 checks          make_signoff_2.rst
 flat timing s-o 7    51fdb1d   own check        +19.8       0.0       +1.4    n/a       n/a        passes, skew 36.7 ps at worst    make_signoff_2.rst
+lane sign-off 7      17745db   signoff run      +21.2       n/a       +4.7    n/a       0          SIGNOFF PASS, 27 checks          release_1_0.rst
+lane release 2       17745db   signoff run      +21.2       n/a       +4.7    n/a       0          --release: SIGNOFF PASS, 29      release_1_0.rst
+top sign-off 8       17745db   signoff run      +25.9       n/a       +2.6    n/a       0          SIGNOFF PASS, 28 checks          release_1_0.rst
+top release 2        17745db   signoff run      +25.9       n/a       +2.6    n/a       0          --release: SIGNOFF PASS, 30      release_1_0.rst
+flat timing s-o 8    17745db   own check        +19.8       0.0       +1.4    n/a       n/a        passes, skew 36.7 ps at worst    release_1_0.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
@@ -165,3 +170,10 @@ swap 3" the stage's own figures, and "flat timing s-o 6" make flat-timing on
 the layouts of lane sign-off 5 and top sign-off 6 (setup at SS in func,
 hold at FF); its hold and setup meet everywhere and it fails on the lane
 boundary's port-register skew at SS.
+
+"lane sign-off 7" to "flat timing s-o 8" are release 1.0 (17745db): make
+signoff 3 in the clone of make signoffs 1 and 2, which found both layouts
+up to date (those of lane sign-off 6 and top sign-off 7) and ran both
+sign-off runs with --record and every own check, and `signoff run --release`
+at both levels in the main work tree on the same build folder (out folders
+build/signoff/lane_release and build/signoff/top_release).

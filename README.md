@@ -24,38 +24,43 @@ with the technology, cell, SRAM and lane LEFs; M8 and M9 are hidden. The
 four lanes sit at the corners, the keep-out is the crossed square at the top
 edge, and the six flow-state SRAMs sit in the middle column.
 
-Both levels give SIGNOFF PASS, and every own check passes, in one `make
-signoff` (make signoff 2, commit 51fdb1d, runs/make_signoff_2.rst): the
-design is signed off at its targets on these layouts. Release 1.0 is not
-yet made: `signoff run --release` has not run on them. make signoff 2 ran
-in the clone of make signoff 1, whose build folder kept the lane's build
-from lane clean 1 (no lane input changed); the top was rebuilt from
-synthesis, with no make -o. What stands:
+**Release 1.0 is commit 17745db.** On it, `signoff run --release` gives
+SIGNOFF PASS at both levels (lane release 2, 29 checks; top release 2, 30
+checks), and one `make signoff` (make signoff 3) ended "make signoff: every
+step passed": both sign-off runs SIGNOFF PASS and every own check passes
+(runs/release_1_0.rst). The design is signed off at its targets. The
+layouts are those that make signoff 2 (commit 51fdb1d,
+runs/make_signoff_2.rst) built: the top from synthesis by the committed
+flow, the lane as lane clean 1 rebuilt it byte for byte from an empty build
+folder; make signoff 3 found both up to date. No make -o was used. No single
+run has built both levels from an empty folder (about 7 hours). What stands:
 
-- The lane: lane sign-off 6, SIGNOFF PASS with 27 checks (the lane's
-  layout is byte for byte lane sign-off 4's; setup +21.2 ps at SS, hold
-  +4.7 ps, 28.0 mW, drop 0.281%).
-- The top: top sign-off 7, SIGNOFF PASS with 28 checks, on the top built by
-  the flow of 51fdb1d from synthesis to GDS: setup +25.9 ps at SS, hold
-  +2.6 ps at FF, no slew or capacitance miss, clocks 44 of 44, drc, lvs,
-  ir (1.52% at the workload), equiv, rtl and levels passing, 172.2 mW.
-- The own checks: scan-shift (16 and 64 chains), fourstate on the RTL and
-  the gates, mbist-sim (14 of 14, the planted fault reported for its macro
-  alone), check-targets (3 and 33), flat-timing (setup +19.8 ps at SS,
-  hold +1.4 ps at FF, every mode), clock-check (lane-boundary skew 36.7 ps
-  at the worst against 50, top ports 40.4 ps) and check-power (top 1.897%
-  against 2.5%, both levels 2.248% against 3%) pass.
+- The lane: SIGNOFF PASS in lane sign-off 7 (27 checks) and lane release 2
+  (29 checks, with lock and record): setup +21.2 ps at SS, hold +4.7 ps at
+  FF, 28.0 mW, drop 0.281%.
+- The top: SIGNOFF PASS in top sign-off 8 (28 checks) and top release 2
+  (30 checks): setup +25.9 ps at SS, hold +2.6 ps at FF, no slew or
+  capacitance miss, clocks 44 of 44, drc, lvs, ir (1.52% at the workload),
+  equiv, rtl and levels passing, 172.2 mW.
+- The own checks in make signoff 3: scan-shift (16 and 64 chains),
+  fourstate on the RTL and the gates, mbist-sim (14 of 14, the planted
+  fault reported for its macro alone), check-targets (3 and 33),
+  flat-timing (setup +19.8 ps at SS, hold +1.4 ps at FF, every mode),
+  clock-check (lane-boundary skew 36.7 ps at the worst against 50, top
+  ports 40.4 ps) and check-power (top 1.897% against 2.5%, both levels
+  2.248% against 3%) pass.
 - The lane clock fix that closed the last miss (design review C24): each
   lane's clock pin is driven by a BUFx8, the flow repairs hold behind the
   lanes' outputs with 10 ps more uncertainty, and the threshold-flavor
   stage trims each lane's chain against the top registers that face it
   (runs/lane_clock_trial.rst).
-- Not done: release 1.0 (`signoff run --release` at both levels on the
-  release commit). Its one open item, release_1_0, left signoff/pending
-  at the commit that the release runs are to judge, since a release run
-  allows nothing open; it returns if either fails.
+- The hand-off (`make handoff`, run inside make signoff 3) holds both
+  levels' GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and
+  pin order; the pin orders are byte for byte the files in handoff/.
+- Small margins stay listed (Moroni-GSO specification, Known weaknesses):
+  top hold +2.6 ps at FF, flat hold +1.4 ps at FF.
 
-Every other open item would stand in signoff/pending. The RTL is frozen at dbf1eed with
+signoff/pending is empty: nothing is open. The RTL is frozen at dbf1eed with
 two later changes (Moroni-GSO specification, section RTL freeze). Figures
 that rest on the typical-only SRAM models or on the lanes' abstracts are
 estimates: the SRAM paths' timing, power and drop.
@@ -64,19 +69,19 @@ estimates: the SRAM paths' timing, power and drop.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| record interval, 1,200-byte records | at most 200 cycles | 198 cycles | testbench +test=workload, make signoff 1: lane sign-off 5, top sign-off 6 (84a0536) |
-| March C- on all 14 macros | under 10,000 cycles | 2,567 cycles, pass per macro through the TAP; the gate-level MBIST check passes on the final top and reports a planted fault for its macro alone | testbench +test=mbist, top sign-off 6; `make mbist-sim` in make signoff 1 on top Vt swap 3 (84a0536), runs/make_signoff_1.rst |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass at both levels (top 98.2% / 95.9%, lane 99.7% / 98.5%, mutants 96.7% at both; survivors argued in the specification), coverage in CI; make unit passes 12 of 12 unit benches | make signoff 1: lane sign-off 5, top sign-off 6 (84a0536); make unit at 171cbe3 |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack at least 0 | lane +21.2 ps (ct_ready to u_drain.ct_data[5]); top +25.9 ps | make signoff 2: lane sign-off 6, top sign-off 7 (51fdb1d) |
+| record interval, 1,200-byte records | at most 200 cycles | 198 cycles | testbench +test=workload in lane sign-off 7 and top sign-off 8, make signoff 3 at release 1.0 (17745db); lane release 2, top release 2 |
+| March C- on all 14 macros | under 10,000 cycles | 2,567 cycles, pass per macro through the TAP; the gate-level MBIST check passes on the final top and reports a planted fault for its macro alone | testbench +test=mbist in top sign-off 8; `make mbist-sim` on the final top netlist, make signoff 3 at release 1.0 (17745db), runs/release_1_0.rst |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass at both levels (top 98.2% / 95.9%, lane 99.7% / 98.5%, mutants 96.7% at both; survivors argued in the specification), coverage in CI; make unit passes 12 of 12 unit benches | lane sign-off 7, top sign-off 8, make signoff 3 at release 1.0 (17745db); make unit at 171cbe3 |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack at least 0 | lane +21.2 ps (ct_ready to u_drain.ct_data[5]); top +25.9 ps | make signoff 2: lane sign-off 6, top sign-off 7 (51fdb1d); the same in lane sign-off 7, top sign-off 8 and both release runs at release 1.0 (17745db) |
 | hold at SS and FF, 8 ps | slack at least 0 | lane +4.7 ps at FF; top +2.6 ps at FF (in_tdata[77] to u_ingress.skid_data[77]) | same runs |
-| SLVT share | at most 25% a level | lane 19.0% of cells (6,943 of 36,512); top 3.9% of cells (1,384 of 35,496) | `make check-targets-lane` (3 of 3 targets) and `make check-targets-top` (33 of 33) in make signoff 1 (84a0536) |
-| static IR drop | at most 3% at 1.25 x the greater of workload and MBIST (lane 0.4%, top 2.0% at workload power) | lane 0.281% at 28.0 mW (MBIST 20.61 mW); top 1.517% at 172.2 mW with the sources at the bump pads (MBIST 144.95 mW); make check-power passes: lane 0.351% against 0.5%, top 1.897% against 2.5%, both levels 2.248% against 3.0% | lane sign-off 6, top sign-off 7 and their MBIST power runs, `make check-power` in make signoff 2 (51fdb1d) |
-| scan chains | at most 400 flops, within 10%, lockup latches | lane 16 chains of 236 to 237 flops with 16 lockup latches; top 64 chains of 338 to 340 flops through the lanes with 130 lockup latches; shift simulation passes every chain | `make scan-shift-lane`, `make scan-shift-top` in make signoff 1 (84a0536) |
-| flat timing across the hierarchy | slack at least 0 at every mode and corner; port-register skew at most 50 ps | setup +19.8 ps at SS, hold +1.4 ps at FF, met in every mode at both corners; lane-boundary port-register skew 31.3 to 36.7 ps at SS, 19.7 to 25.5 ps at FF; top ports 40.4 ps; make flat-timing and make clock-check pass | `make flat-timing`, `make clock-check` in make signoff 2 (51fdb1d), runs/make_signoff_2.rst |
-| top outline | 3:2, channels at most 12 um, die at most 94,200 um2 | 372.600 x 248.400 um (1.5000, 92,554 um2) with a 1.08 um core inset | top place 3 (da1d9f8), `make check-floorplan-top` on it (14 of 14); check-targets-top and top sign-off 6 goals in make signoff 1 (84a0536) |
-| lane outline | near square, 52% within 1 point, die at most 13,100 um2 | 110.592 x 117.180 um (1.060), 52.4% with macros, 12,959 um2 | `make check-targets-lane` and lane sign-off 5 in make signoff 1 (84a0536) |
-| cells (estimate) | lane 24,000, top 12,000 | lane 34,892, top 26,439 at synthesis | lane sign-off 5, top sign-off 6 (84a0536); runs/first_synthesis.rst for the estimate |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | lane: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 28 checks; both in make signoff 2, with every own check passing (--release not yet run on these layouts) | make signoff 2: lane sign-off 6, top sign-off 7 (51fdb1d); runs/signoff.csv |
+| SLVT share | at most 25% a level | lane 19.0% of cells (6,943 of 36,512); top 3.9% of cells (1,411 of 35,788) | `make check-targets-lane` (3 of 3 targets) and `make check-targets-top` (33 of 33), make signoff 3 at release 1.0 (17745db) |
+| static IR drop | at most 3% at 1.25 x the greater of workload and MBIST (lane 0.4%, top 2.0% at workload power) | lane 0.281% at 28.0 mW (MBIST 20.61 mW); top 1.517% at 172.2 mW with the sources at the bump pads (MBIST 144.95 mW); make check-power passes: lane 0.351% against 0.5%, top 1.897% against 2.5%, both levels 2.248% against 3.0% | lane sign-off 6, top sign-off 7 and their MBIST power runs, `make check-power` in make signoff 2 (51fdb1d); the workload figures again in both release runs, and `make check-power` in make signoff 3 at release 1.0 (17745db) on the same MBIST power runs (make found them up to date) |
+| scan chains | at most 400 flops, within 10%, lockup latches | lane 16 chains of 236 to 237 flops with 16 lockup latches; top 64 chains of 338 to 340 flops through the lanes with 130 lockup latches; shift simulation passes every chain | `make scan-shift-lane`, `make scan-shift-top`, make signoff 3 at release 1.0 (17745db) |
+| flat timing across the hierarchy | slack at least 0 at every mode and corner; port-register skew at most 50 ps | setup +19.8 ps at SS, hold +1.4 ps at FF, met in every mode at both corners; lane-boundary port-register skew 31.3 to 36.7 ps at SS, 19.7 to 25.5 ps at FF; top ports 40.4 ps; make flat-timing and make clock-check pass | `make flat-timing`, `make clock-check` in make signoff 2 (51fdb1d) and make signoff 3 at release 1.0 (17745db), runs/release_1_0.rst |
+| top outline | 3:2, channels at most 12 um, die at most 94,200 um2 | 372.600 x 248.400 um (1.5000, 92,554 um2) with a 1.08 um core inset | top place 3 (da1d9f8), `make check-floorplan-top` on it (14 of 14); check-targets-top and top sign-off 8 goals, make signoff 3 at release 1.0 (17745db) |
+| lane outline | near square, 52% within 1 point, die at most 13,100 um2 | 110.592 x 117.180 um (1.060), 52.4% with macros, 12,959 um2 | `make check-targets-lane` and lane sign-off 7, make signoff 3 at release 1.0 (17745db) |
+| cells (estimate) | lane 24,000, top 12,000 | lane 34,892, top 26,439 at synthesis | lane sign-off 7, top sign-off 8, make signoff 3 at release 1.0 (17745db); runs/first_synthesis.rst for the estimate |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | `--release`: lane SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks; make signoff 3: lane 27, top 28, every own check passing | lane release 2, top release 2, make signoff 3 (lane sign-off 7, top sign-off 8) at release 1.0 (17745db), runs/release_1_0.rst; runs/signoff.csv |
 
 ## Repository
 
