@@ -252,7 +252,7 @@ $(TOP_WORK)/place.odb: $(TOP_WORK)/global_place.odb flow/common/connect.tcl flow
 	grep -h "^place report" $(TOP_LOGS)/3_report.log
 
 $(TOP_WORK)/cts.odb: $(TOP_WORK)/place.odb flow/gso_top/clock_prepare.tcl flow/gso_top/clock.tcl \
-    flow/gso_top/lane_balance.tcl flow/gso_top/clock_repeater.tcl \
+    flow/gso_top/lane_balance.tcl flow/gso_top/clock_repeater.tcl flow/gso_top/scan_reorder.tcl \
     build/gso_top/clock_tree_and_repair.settings $(TOP_TIMING_VIEWS)
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 	cp $(TOP_RESULTS)/4_cts.odb $@
@@ -267,7 +267,7 @@ $(TOP_WORK)/grt.odb: $(TOP_WORK)/cts.odb
 # the router's result depends on its thread count: the top's detailed route
 # runs at a pinned count of its own
 TOP_ROUTE_THREADS = 11
-$(TOP_WORK)/route.odb: $(TOP_WORK)/grt.odb
+$(TOP_WORK)/route.odb: $(TOP_WORK)/grt.odb build/gso_top/detailed_route.settings
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 	grep -h -E "Total number of violations|viol" $(TOP_LOGS)/5_2_route.log | tail -3
@@ -283,23 +283,22 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gd
 # clock chains balanced again (flow/gso_top/eco_lane_clock.tcl), scan chain
 # heads on late leaves moved down their chains
 # (flow/gso_top/eco_scan_heads.tcl), then slew and capacitance with a 20%
-# margin under the flow's dont-use list, setup and hold. Incremental routes
-# that kept the other nets' wires stopped on DRT-1231 or did not converge, so
-# every signal net is routed again from the guides, at the detailed route's
-# thread count and round limit, and the margins allow for the new wires.
-TOP_REPORTS = $(TOP_WORK)/reports/asap7/gso_top/base
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gso_top/eco
-TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/gso_top/eco
-TOP_ECO_HOOKS = $(addprefix $(CURDIR)/flow/gso_top/,clock_fix.tcl eco_lane_clock.tcl eco_scan_heads.tcl)
-
+# margin under the flow's dont-use list, setup and hold. The SDC is read
+# after the SPEF, as in sign-off. Only the nets of new, resized or moved cells
+# and of their row neighbours are routed again; the base route runs to no
+# violations, so that no other net needs it.
+# The hold margin is the sign-off target (+5 ps) and the gap measured
+# between this view and sign-off's on release 1.0's layout: 0.7 ps with both
+# corners loaded against one, plus 1.3 ps for the new wires of the nets
+# routed again (runs/gso_top_hold_recovery.rst).
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl $(TOP_ECO_HOOKS) \
     flow/gso_top/lane_balance.tcl flow/common/clock_root.tcl constraints/gso_top.sdc $(TOP_TIMING_VIEWS)
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 	ECO_SOURCE_DIR=$(TOP_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
-	  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_DESIGN_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 \
+	  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_DESIGN_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=7 \
 	  ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt ECO_PRE_TCL="$(TOP_ECO_HOOKS)" \
-	  ECO_SCAN_PORT_BUFFERS=0 ECO_REROUTE_ALL=1 ECO_ROUTE_END_ITER=12 \
+	  ECO_SCAN_PORT_BUFFERS=0 ECO_SDC_AFTER_SPEF=1 \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco >/dev/null
 	grep -h -E "^eco:|^clock (fix|repeater|balance)|^scan heads|worst slack" $(TOP_ECO_LOGS)/6_eco.log

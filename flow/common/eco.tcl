@@ -3,9 +3,22 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SOURCE_DIR)/6_final.spef
+# The port budgets take the register nearest the mean clock arrival as their
+# reference when the SDC is read, so sign-off reads the SDC after the SPEF.
+# Read before it, the top's port paths were 7 ps better in hold and 10 ps worse
+# in setup than in sign-off (runs/gso_top_hold_recovery.rst). The lane's ECO
+# keeps the old order (ECO_SDC_AFTER_SPEF unset), so that it rebuilds release
+# 1.0's lane.
+if {[info exists ::env(ECO_SDC_AFTER_SPEF)] && $::env(ECO_SDC_AFTER_SPEF)} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SOURCE_DIR)/6_final.spef
+  }
+  read_sdc $::env(FLOW_SDC_FILE)
+} else {
+  read_sdc $::env(FLOW_SDC_FILE)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SOURCE_DIR)/6_final.spef
+  }
 }
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 2

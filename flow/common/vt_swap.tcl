@@ -17,10 +17,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
+# SPEF first, as sign-off reads them: the port budgets choose their reference
+# register when the SDC is read
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SOURCE_DIR)/6_final.spef
 }
+read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set vs_slew_margin [expr {$::env(ECO_SLEW_MARGIN) / 100.0}]

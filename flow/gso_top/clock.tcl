@@ -125,6 +125,8 @@ dict for {lane buffers} $chains {
   }
 }
 
+source $::env(BLOCK_DIR)/scan_reorder.tcl
+
 # port budgets follow the tree, so the SDC is read again once it is built and
 # before any repair; ORFS has unset SDC_FILE by now
 read_sdc $::env(TOP_SDC_FILE)

@@ -57,11 +57,9 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 5
 
-# detailed route: the ECO stage routes every signal net again, so this route
-# serves only the extraction that the ECO repairs on, and stops after its
-# first repair round (rounds 0 and 1, 48 of 67 minutes at 11 threads in the
-# previous top, with about 1,400 violations left for the ECO's route)
-export DETAILED_ROUTE_END_ITERATION = 1
+# detailed route
+# runs to no violations, so that the ECO routes again only the nets it changes
+# (the full reroute of release 1.0 started from about 1,300 violations)
 
 # final
 export ADDITIONAL_GDS = $(LANE_VIEWS)/gso_lane.gds
