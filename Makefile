@@ -41,7 +41,7 @@ ci: function-top function-lane model-check early-lane check-floorplan early-top
 # only the final layouts beside the top's sign-off; flat timing, the clock
 # check and the power check read both sign-off runs and come last.
 LANE_SIGNOFF_THREADS ?= 4
-LAYOUT_CHECKS = scan-shift-lane scan-shift-top fourstate fourstate-gates mbist-sim check-targets-lane check-targets-top
+LAYOUT_CHECKS = top-timing scan-shift-lane scan-shift-top fourstate fourstate-gates mbist-sim check-targets-lane check-targets-top
 RUN_CHECKS = flat-timing clock-check check-power
 
 .PHONY: signoff signoff-lane signoff-top layout-checks

@@ -34,7 +34,7 @@ TOP_RTL = $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.
 TOP_SYNTH_V = $(TOP_RESULTS)/1_synth.v
 
 .PHONY: lane-synth lane-floorplan lane-place lane-global-place lane-cts lane-global-route lane-route lane-final lane-eco lane-abstract ci-lane-place
-.PHONY: top-eco top-synth top-floorplan top-place top-global-place top-cts top-global-route top-route top-final check-floorplan check-floorplan-top
+.PHONY: top-eco top-timing top-synth top-floorplan top-place top-global-place top-cts top-global-route top-route top-final check-floorplan check-floorplan-top
 
 # settings of one stage, renewed only when that part of config.mk changes, so
 # that a change restarts the flow from its own stage
@@ -344,6 +344,21 @@ $(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_1_fill.odb
 
 $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gds
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-gds
+
+# the flow's last timing report, one corner and one mode a session with the
+# SPEF read before the SDC, as sign-off reads them; on release 1.0's layout it
+# gave sign-off's worst setup at SS and hold at FF in each path group
+# (runs/gso_top_hold_recovery.rst)
+TOP_TIMING_REPORTS = $(foreach mode,func shift capture mbist,$(foreach corner,slow fast,$(TOP_FINAL_LOGS)/timing_$(mode)_$(corner).log))
+
+$(TOP_FINAL_LOGS)/timing_%.log: $(TOP_FINAL_RESULTS)/6_final.odb flow/common/timing_report.tcl constraints/gso_top.sdc
+	REPORT_SOURCE_DIR=$(TOP_FINAL_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
+	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) REPORT_FILE=$(TOP_WORK)/reports/asap7/gso_top/$(TOP_FINAL_VARIANT)/timing_$*.rpt \
+	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) NUM_CORES=1 run CORNERS=$(word 2,$(subst _, ,$*)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl RUN_LOG_NAME_STEM=timing_$* >/dev/null
+	grep -h "^timing report" $@
+
+top-timing: $(TOP_TIMING_REPORTS)
 
 top-eco: $(TOP_FINAL_RESULTS)/6_final.gds
 

@@ -71,7 +71,7 @@ proc chain_driver {inst} {
 }
 
 proc crossing_name {name} {
-  regexp {^(u_reg_port|u_tap|u_core_reset|u_reg_reset|reg_|tms|tdi|tck|trst_n|core_rst_n|reg_rst_n)} $name
+  regexp {^(u_reg_port\.u_front|u_tap|u_core_reset|u_reg_reset|reg_|tms|tdi|tck|trst_n|core_rst_n|reg_rst_n)} $name
 }
 
 # startpoints behind a combinational driver
@@ -87,8 +87,32 @@ proc start_names {inst_name} {
 }
 
 set sequential {^(SDF|DFF|DHL|DLL|ICG|fakeram|gso_lane)}
+
+# a sink on a gate stands for the endpoints behind it
+proc endpoint_sinks {sinks} {
+  global sequential
+  set found {}
+  foreach sink $sinks {
+    lassign $sink kind name pin master
+    if {$kind ne "pin" || [regexp $sequential $master]} {
+      lappend found $sink
+      continue
+    }
+    foreach end [get_fanout -from [sta::find_pin $name/$pin] -endpoints_only -flat] {
+      if {[get_property $end is_port]} {
+        lappend found [list port [get_full_name $end]]
+      } else {
+        set inst [$end instance]
+        lappend found [list pin [get_full_name $inst] [get_property $end lib_pin_name] [get_property $inst ref_name]]
+      }
+    }
+  }
+  return $found
+}
+
 proc group_of {driver sinks} {
   global sequential
+  set sinks [endpoint_sinks $sinks]
   # sinks first: scan, lane pins, SRAM pins, ports
   foreach sink $sinks {
     lassign $sink kind name pin master
