@@ -570,17 +570,230 @@ Views
      - final netlist, lanes as instances
      - final netlist
    * - SPEF
-     - gso_top_slow.spef, gso_top_fast.spef, gso_top_typical.spef: the
-       final layout's extraction, one file per corner; the kit has one
-       extraction model and one set of layer RC values, so the three carry
-       the same parasitics
-     - gso_lane_slow.spef, gso_lane_fast.spef, gso_lane_typical.spef, as
-       for the top
+     - gso_top.spef, the final layout's extraction, for every corner
+     - gso_lane.spef, as for the top
    * - SDC
-     - func, shift, capture and mbist, chosen by SIGNOFF_MODE
-     - func, shift, capture and mbist, chosen by SIGNOFF_MODE
+     - gso_top_func.sdc, gso_top_shift.sdc, gso_top_capture.sdc,
+       gso_top_mbist.sdc
+     - gso_lane_func.sdc, gso_lane_shift.sdc, gso_lane_capture.sdc,
+       gso_lane_mbist.sdc
    * - pin order
      - gso_top_pins.csv
      - gso_lane_pins.csv
 
 The scan shift and MBIST simulation results are kept in runs/.
+
+Parasitics
+----------
+
+Each level has one SPEF, the flow's final extraction, which goes with the
+slow, fast and typical Liberty alike. The kit has one extraction model
+(rcx_patterns.rules, one process corner), so there is nothing to extract
+per corner. Sign-off extracts each level again after setting the via
+resistances. On the release 1.0 layouts its SS file is the flow's file byte
+for byte apart from the date line, 37,186 nets at the top and 36,957 in the
+lane, because the flow's layer setup (the kit's setRC.tcl) already gives V1
+to V8 the same resistances (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2
+on V6 and V7, 6.3 on V8). The one value that differs is V9, 6.3 ohm in
+sign-off and none in the flow, and no signal net reaches it.
+
+.. list-table:: Nets in the flow's and sign-off's extraction
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - level
+     - net
+     - total capacitance
+     - resistance
+   * - gso_top
+     - out_tready
+     - 0.427 fF
+     - 138.5 ohm
+   * - gso_top
+     - core_clk
+     - 12.817 fF
+     - 2,199.8 ohm
+   * - gso_top
+     - pt_east_keep[5], the largest
+     - 56.479 fF
+     - 4,532.7 ohm
+   * - gso_lane
+     - core_clk
+     - 9.571 fF
+     - 1,453.7 ohm
+   * - gso_lane
+     - ct_ready
+     - 1.750 fF
+     - 290.4 ohm
+   * - gso_lane
+     - net3598, the largest
+     - 32.648 fF
+     - 6,976.5 ohm
+
+The figures are the same in both files.
+
+Timing constraints
+------------------
+
+Each mode of each level has its own SDC, written by OpenSTA's write_sdc
+(scripts/handoff_sdc.tcl) from the final layout after constraints/NAME.sdc
+has been read as sign-off reads it. Every value is resolved, so a file
+sources nothing and reads no environment variable. The clocks are
+propagated, times are in ps and capacitances in fF, and the file opens
+with set_units to say so.
+
+The port budgets are counted from the register whose clock arrival is
+nearest the mean arrival of its clock (``-reference_pin``). The file is
+written from one session that holds the SS and FF corners, so that register
+is the one that stays nearest the mean at both. Sign-off times one corner a
+session and takes the register nearest the mean at that corner, so a worst
+path through a port can read a fraction of a picosecond differently (table
+below). A file written from the SS corner alone gave sign-off's SS figures
+exactly, but it read the top's hold at FF as 4.58 ps against sign-off's
+2.59 ps. Each SRAM derate appears twice, once for the copy of the SRAM
+Liberty read for each corner.
+
+Sign-off also times recovery and removal and clock-gating checks, which are
+tool settings and not part of an SDC. Where the SDC is read into OpenSTA
+with the kit's Liberty, the condition on the clock gate's falling arc
+(ICGx*, ``when : "(ENA) + (!ENA * SE)"``) must be taken out of the SEQ
+files, as sign-off and make flat-timing do. Otherwise OpenSTA drops the
+rising arc as well wherever scan_en or test_mode holds the gate open, and
+the registers behind the gate are unclocked.
+
+``make handoff`` reads each file back into sta with the hand-off's netlist
+and SPEF, one corner a session (scripts/check_sdc.tcl). It fails when a
+command in the file gives any message, such as an error or an object that
+matches nothing, or when the worst setup or hold slack differs from the
+writing session's by more than 1 ps. The read-back figures on the release
+1.0 layouts are below, in ps, against sign-off's runs lane release 2 and
+top release 2. The func and mbist modes give the same figures, as do shift
+and capture.
+
+.. list-table:: Worst slack read back from the hand-off SDC
+   :header-rows: 1
+   :widths: 12 12 10 14 14 19 19
+
+   * - level
+     - mode
+     - corner
+     - setup
+     - hold
+     - sign-off setup
+     - sign-off hold
+   * - gso_lane
+     - func
+     - SS
+     - 21.46
+     - 15.83
+     - 21.21
+     - 16.01
+   * - gso_lane
+     - func
+     - FF
+     - 162.56
+     - 4.75
+     - 162.26
+     - 4.75
+   * - gso_lane
+     - shift
+     - SS
+     - 4,192.36
+     - 15.83
+     - 4,192.60
+     - 16.01
+   * - gso_lane
+     - shift
+     - FF
+     - 4,273.86
+     - 4.75
+     - 4,274.16
+     - 4.75
+   * - gso_lane
+     - capture
+     - SS
+     - 4,192.36
+     - 15.83
+     - 4,192.60
+     - 16.01
+   * - gso_lane
+     - capture
+     - FF
+     - 4,273.86
+     - 4.75
+     - 4,274.16
+     - 4.75
+   * - gso_lane
+     - mbist
+     - SS
+     - 21.46
+     - 15.83
+     - 21.21
+     - 16.01
+   * - gso_lane
+     - mbist
+     - FF
+     - 162.56
+     - 4.75
+     - 162.26
+     - 4.75
+   * - gso_top
+     - func
+     - SS
+     - 26.43
+     - 7.79
+     - 25.93
+     - 7.46
+   * - gso_top
+     - func
+     - FF
+     - 219.22
+     - 3.28
+     - 218.90
+     - 2.59
+   * - gso_top
+     - shift
+     - SS
+     - 510.92
+     - 7.79
+     - 510.92
+     - 7.46
+   * - gso_top
+     - shift
+     - FF
+     - 638.12
+     - 3.28
+     - 638.12
+     - 2.59
+   * - gso_top
+     - capture
+     - SS
+     - 510.92
+     - 7.79
+     - 510.92
+     - 7.46
+   * - gso_top
+     - capture
+     - FF
+     - 638.12
+     - 3.28
+     - 638.12
+     - 2.59
+   * - gso_top
+     - mbist
+     - SS
+     - 26.43
+     - 7.79
+     - 25.93
+     - 7.46
+   * - gso_top
+     - mbist
+     - FF
+     - 219.22
+     - 3.28
+     - 218.90
+     - 2.59
+
+The largest difference from sign-off is the top's hold at FF, 0.69 ps
+above sign-off's, because the top's worst hold path at FF starts at an
+input port. The typical corner is not read back.

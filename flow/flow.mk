@@ -360,33 +360,132 @@ top-final: $(TOP_RESULTS)/6_final.gds
 check-floorplan-top: $(TOP_WORK)/place.odb
 	DESIGN_ODB=$< FLOW_CONFIG=$(TOP_CONFIG) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl </dev/null
 
-# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF
-# per corner, SDC and pin order. The kit has one extraction model
-# (rcx_patterns.rules, one process corner) and one set of layer resistances
-# and capacitances, so the SPEF of each corner is the same final extraction,
-# named for the corner whose Liberty it goes with.
+# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF,
+# one SDC per mode and the pin order. The kit has one extraction model
+# (rcx_patterns.rules, one process corner), so each level has one SPEF, the
+# flow's final extraction. Sign-off extracts again after setting the via
+# resistances, but the flow's layer setup (the kit's setRC.tcl) has already
+# written the same values for V1 to V8 into the database, and V9 carries no
+# signal, so both extractions are the same file apart from its date.
 HANDOFF = $(CURDIR)/build/handoff
+HANDOFF_CHECK = $(HANDOFF)/check
+HANDOFF_MODES = func shift capture mbist
+HANDOFF_CORNERS = SS FF
+STA ?= sta
 
-# The recipes below are the hand-off: each stamp also depends on this file,
+# The recipes below are the hand-off: each of them also depends on this file,
 # so that a change of what the hand-off writes rebuilds it (make signoff 2
 # kept the lane's hand-off of make signoff 1, with one SPEF, after the recipe
 # had changed to one SPEF per corner).
 
+# liberty per corner
+# the kit's Liberty with the clock-gate condition taken out, as in flat timing
+# and sign-off, and at the top the lane's view of the same corner
+HANDOFF_KIT_LIBERTY = import pathlib, sys; sys.path[0:0] = ["scripts"]; import flat_timing; \
+  print(*flat_timing.kit_liberty(pathlib.Path(sys.argv[1]), sys.argv[2]))
+$(HANDOFF_CHECK)/liberty/gso_lane_%.list: scripts/flat_timing.py flow/flow.mk
+	mkdir -p $(@D)
+	python3 -c '$(HANDOFF_KIT_LIBERTY)' $(HANDOFF_CHECK) $* > $@
+
+HANDOFF_VIEW_SS = slow
+HANDOFF_VIEW_FF = fast
+$(HANDOFF_CHECK)/liberty/gso_top_%.list: $(HANDOFF_CHECK)/liberty/gso_lane_%.list $(TOP_TIMING_VIEWS)
+	echo $$(cat $<) $(LANE_VIEWS)/gso_lane_$(HANDOFF_VIEW_$*).lib > $@
+
+# make would delete the lists as intermediate files after each run, and the
+# next run would then write every SDC again
+.SECONDARY: $(foreach level,gso_lane gso_top,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/liberty/$(level)_$(corner).list))
+
+# netlist and SPEF
+$(HANDOFF)/gso_lane/gso_lane.v: $(LANE_FINAL_RESULTS)/6_final.odb flow/flow.mk
+	mkdir -p $(@D)
+	cp $(LANE_FINAL_RESULTS)/6_final.v $@
+
+$(HANDOFF)/gso_lane/gso_lane.spef: $(LANE_FINAL_RESULTS)/6_final.odb flow/flow.mk
+	mkdir -p $(@D)
+	cp $(LANE_FINAL_RESULTS)/6_final.spef $@
+
+$(HANDOFF)/gso_top/gso_top.v: $(TOP_FINAL_RESULTS)/6_final.odb flow/flow.mk
+	mkdir -p $(@D)
+	cp $(TOP_FINAL_RESULTS)/6_final.v $@
+
+$(HANDOFF)/gso_top/gso_top.spef: $(TOP_FINAL_RESULTS)/6_final.odb flow/flow.mk
+	mkdir -p $(@D)
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $@
+
+# SDC per mode
+# The constraints are read on the final layout as sign-off reads them, but
+# with both corners in one session, so that one file serves both, and
+# write_sdc writes what the timer holds. The session's worst slacks go to the
+# check folder for the read-back.
+define handoff_sdc
+	mkdir -p $(@D) $(HANDOFF_CHECK)
+	HANDOFF_DESIGN=$(1) HANDOFF_MODE=$* HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBERTY_$(corner)=$(HANDOFF_CHECK)/liberty/$(1)_$(corner).list) \
+	  HANDOFF_ODB=$(2)/6_final.odb HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_CONSTRAINTS=$(CURDIR)/constraints/$(1).sdc \
+	  HANDOFF_FIGURES=$(HANDOFF_CHECK)/$(1)_$*.written HANDOFF_OUT=$@ \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_CHECK)/$(1)_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_CHECK)/$(1)_$*.log; rm -f $@; exit 1; }
+	grep -h "^handoff sdc:" $(HANDOFF_CHECK)/$(1)_$*.log
+endef
+
+$(HANDOFF)/gso_lane/gso_lane_%.sdc: $(LANE_FINAL_RESULTS)/6_final.odb $(HANDOFF)/gso_lane/gso_lane.spef \
+    constraints/gso_lane.sdc scripts/handoff_sdc.tcl \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/liberty/gso_lane_$(corner).list) flow/flow.mk
+	$(call handoff_sdc,gso_lane,$(LANE_FINAL_RESULTS))
+
+$(HANDOFF)/gso_top/gso_top_%.sdc: $(TOP_FINAL_RESULTS)/6_final.odb $(HANDOFF)/gso_top/gso_top.spef \
+    constraints/gso_top.sdc scripts/handoff_sdc.tcl \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/liberty/gso_top_$(corner).list) flow/flow.mk
+	$(call handoff_sdc,gso_top,$(TOP_FINAL_RESULTS))
+
+# read-back check
+# Each written SDC is read into sta with the hand-off's netlist and SPEF, one
+# corner a session, and must read without a message and give the writing
+# session's worst setup and hold within 1 ps.
+define handoff_check
+	rm -f $@
+	for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_CHECK)/$(1)_$*_$$corner.check.log; \
+	  HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$$corner HANDOFF_SDC=$< HANDOFF_FIGURES=$(HANDOFF_CHECK)/$(1)_$*.written \
+	    HANDOFF_LIBERTY=$(HANDOFF_CHECK)/liberty/$(1)_$$corner.list \
+	    HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	    $(STA) -no_init -no_splash -threads 1 -exit scripts/check_sdc.tcl > $$log 2>&1; \
+	  grep -h "^check sdc:" $$log || tail -5 $$log; \
+	  grep -q "^check sdc: .* pass$$" $$log || exit 1; \
+	  grep -h "^check sdc:" $$log >> $@.new; \
+	done
+	mv $@.new $@
+endef
+
+$(HANDOFF_CHECK)/gso_lane_%.check: $(HANDOFF)/gso_lane/gso_lane_%.sdc $(HANDOFF)/gso_lane/gso_lane.v \
+    $(HANDOFF)/gso_lane/gso_lane.spef scripts/check_sdc.tcl flow/flow.mk
+	$(call handoff_check,gso_lane)
+
+$(HANDOFF_CHECK)/gso_top_%.check: $(HANDOFF)/gso_top/gso_top_%.sdc $(HANDOFF)/gso_top/gso_top.v \
+    $(HANDOFF)/gso_top/gso_top.spef scripts/check_sdc.tcl flow/flow.mk
+	$(call handoff_check,gso_top)
+
+# the earlier hand-off's files are removed: the constraints as a Tcl program
+# (NAME.sdc) and one SPEF per corner
+HANDOFF_OLD = $(1).sdc $(1)_slow.spef $(1)_fast.spef $(1)_typical.spef
+
 $(HANDOFF)/gso_lane/handoff.stamp: $(LANE_VIEWS)/views.stamp $(LANE_FINAL_RESULTS)/6_final.gds flow/common/pin_order.tcl \
+    $(HANDOFF)/gso_lane/gso_lane.v $(HANDOFF)/gso_lane/gso_lane.spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/gso_lane/gso_lane_$(mode).sdc $(HANDOFF_CHECK)/gso_lane_$(mode).check) \
     flow/flow.mk
 	mkdir -p $(@D)
 	cp $(addprefix $(LANE_VIEWS)/,$(LANE_VIEW_FILES)) $(@D)
-	cp $(LANE_FINAL_RESULTS)/6_final.v $(@D)/gso_lane.v
-	rm -f $(@D)/gso_lane.spef
-	for corner in slow fast typical; do cp $(LANE_FINAL_RESULTS)/6_final.spef $(@D)/gso_lane_$$corner.spef || exit 1; done
-	cp constraints/gso_lane.sdc $(@D)/gso_lane.sdc
+	rm -f $(addprefix $(@D)/,$(call HANDOFF_OLD,gso_lane))
 	PIN_ORDER_FILE=$(@D)/gso_lane_pins.csv $(LANE_ORFS) FLOW_VARIANT=$(LANE_FINAL_VARIANT) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/pin_order.tcl RUN_LOG_NAME_STEM=pin_order >/dev/null
 	grep -h "^pin order:" $(LANE_FINAL_LOGS)/pin_order.log
 	touch $@
 
 $(HANDOFF)/gso_top/handoff.stamp: $(TOP_FINAL_RESULTS)/6_final.gds flow/common/abstract.tcl flow/common/pin_order.tcl \
-    constraints/gso_top.sdc flow/flow.mk
+    constraints/gso_top.sdc $(HANDOFF)/gso_top/gso_top.v $(HANDOFF)/gso_top/gso_top.spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/gso_top/gso_top_$(mode).sdc $(HANDOFF_CHECK)/gso_top_$(mode).check) \
+    flow/flow.mk
 	mkdir -p $(@D)
 	for corner in slow fast typical; do \
 	  ABSTRACT_SOURCE=6_final VIEWS_DIR=$(@D) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
@@ -395,10 +494,7 @@ $(HANDOFF)/gso_top/handoff.stamp: $(TOP_FINAL_RESULTS)/6_final.gds flow/common/a
 	  grep -h "^abstract:" $(TOP_FINAL_LOGS)/abstract_$$corner.log || exit 1; \
 	done
 	cp $(TOP_FINAL_RESULTS)/6_final.gds $(@D)/gso_top.gds
-	cp $(TOP_FINAL_RESULTS)/6_final.v $(@D)/gso_top.v
-	rm -f $(@D)/gso_top.spef
-	for corner in slow fast typical; do cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/gso_top_$$corner.spef || exit 1; done
-	cp constraints/gso_top.sdc $(@D)/gso_top.sdc
+	rm -f $(addprefix $(@D)/,$(call HANDOFF_OLD,gso_top))
 	PIN_ORDER_FILE=$(@D)/gso_top_pins.csv $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/pin_order.tcl \
 	  RUN_LOG_NAME_STEM=pin_order >/dev/null
 	grep -h "^pin order:" $(TOP_FINAL_LOGS)/pin_order.log

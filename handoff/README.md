@@ -21,11 +21,11 @@ make signoff 2 (commit 51fdb1d, the top rebuilt from synthesis on a new
 flow, no make -o) wrote the top's pin order again, and it too is byte for
 byte the committed file; the lane's layout and hand-off were unchanged.
 
-`make handoff` writes one SPEF per corner for each level (NAME_slow.spef,
-NAME_fast.spef, NAME_typical.spef in build/handoff/NAME), each the flow's
-final extraction of that level: the kit has one extraction model
-(rcx_patterns.rules) and one set of layer RC values, so the three files of a
-level are the same file, each named for the corner whose Liberty
-they go with. Sign-off extracts each corner itself (build/signoff/NAME/parasitics), with
-the same model: in top sign-off 6 its SS and FF files were byte for byte the
-same.
+`make handoff` also writes, in build/handoff/NAME, one SPEF for each level
+(NAME.spef), the flow's final extraction and the same extraction as
+sign-off's, and one SDC for each mode (NAME_func.sdc, NAME_shift.sdc,
+NAME_capture.sdc, NAME_mbist.sdc). OpenSTA's write_sdc writes each SDC from
+the final layout with every value resolved, and make reads it back into sta
+with the netlist and SPEF before the hand-off is complete. The integration
+notes (doc/integration.rst, sections Parasitics and Timing constraints)
+give the files' conventions and the read-back figures against sign-off's.
