@@ -516,3 +516,22 @@ $(HANDOFF)/gso_top/handoff.stamp: $(TOP_FINAL_RESULTS)/6_final.gds flow/common/a
 
 .PHONY: handoff
 handoff: $(HANDOFF)/gso_lane/handoff.stamp $(HANDOFF)/gso_top/handoff.stamp
+
+# hold buffer census of the final top, by inserting stage and endpoint group
+# (runs/gso_top_hold_recovery.rst): the names present after the tree stage,
+# global route, detailed route and the ECO, then each buffer's group
+HOLD_CENSUS = $(TOP_WORK)/hold_census
+HOLD_STAGES = tree:$(TOP_RESULTS)/4_cts.odb global_route:$(TOP_RESULTS)/5_1_grt.odb \
+  route:$(TOP_RESULTS)/6_final.odb eco:$(TOP_ECO_RESULTS)/6_final.odb
+
+.PHONY: hold-census
+hold-census: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_TIMING_VIEWS) scripts/hold_buffers.tcl scripts/hold_census.py
+	mkdir -p $(HOLD_CENSUS)
+	for entry in $(HOLD_STAGES); do \
+	  LIST_FILE=$(HOLD_CENSUS)/$${entry%%:*}.txt DESIGN_ODB=$${entry#*:} \
+	    $(OPENROAD) -no_init -exit scripts/hold_buffers.tcl >/dev/null || exit 1; \
+	done
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LANE_LIB=$(LANE_VIEWS)/gso_lane_fast.lib DESIGN_ODB=$< \
+	  STAGE_LISTS="$(foreach entry,$(HOLD_STAGES),$(firstword $(subst :, ,$(entry))) $(HOLD_CENSUS)/$(firstword $(subst :, ,$(entry))).txt)" \
+	  CENSUS_FILE=$(HOLD_CENSUS)/census.tsv $(OPENROAD) -no_init -exit scripts/hold_buffers.tcl > $(HOLD_CENSUS)/census.log
+	python3 scripts/hold_census.py $(HOLD_CENSUS)/census.tsv | column -t -s "$$(printf '\t')"

@@ -1,10 +1,23 @@
 # hold buffer census of a routed top: each repair buffer (hold*) by the stage
 # that inserted it and by the endpoint group that its chain serves
 #   DESIGN_ODB   the layout to count
+#   LIST_FILE    if set, only the names of the hold buffers are written there
 #   STAGE_LISTS  pairs of stage name and a file of the hold buffers present
 #                after that stage, in flow order
-#   CENSUS_FILE  one line per buffer: name, stage, group, detail
+#   CENSUS_FILE  one line per buffer: name, stage, group, detail, cell
 # openroad -no_init -exit scripts/hold_buffers.tcl
+
+if {[info exists ::env(LIST_FILE)]} {
+  read_db $::env(DESIGN_ODB)
+  set list [open $::env(LIST_FILE) w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      puts $list [$inst getName]
+    }
+  }
+  close $list
+  exit
+}
 
 foreach lib [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_FF_nldm_*.lib*] {
   read_liberty $lib
