@@ -291,6 +291,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gd
 # between this view and sign-off's on release 1.0's layout: 0.7 ps with both
 # corners loaded against one, plus 1.3 ps for the new wires of the nets
 # routed again (runs/gso_top_hold_recovery.rst).
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/gso_top/base
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/gso_top/eco
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/gso_top/eco
+TOP_ECO_HOOKS = $(addprefix $(CURDIR)/flow/gso_top/,clock_fix.tcl eco_lane_clock.tcl eco_scan_heads.tcl)
+
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl $(TOP_ECO_HOOKS) \
     flow/gso_top/lane_balance.tcl flow/common/clock_root.tcl constraints/gso_top.sdc $(TOP_TIMING_VIEWS)
 	mkdir -p $(@D)
@@ -345,20 +350,6 @@ $(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_1_fill.odb
 $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gds
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-gds
 
-# the flow's last timing report, one corner and one mode a session with the
-# SPEF read before the SDC, as sign-off reads them; on release 1.0's layout it
-# gave sign-off's worst setup at SS and hold at FF in each path group
-# (runs/gso_top_hold_recovery.rst)
-TOP_TIMING_REPORTS = $(foreach mode,func shift capture mbist,$(foreach corner,slow fast,$(TOP_FINAL_LOGS)/timing_$(mode)_$(corner).log))
-
-$(TOP_FINAL_LOGS)/timing_%.log: $(TOP_FINAL_RESULTS)/6_final.odb flow/common/timing_report.tcl constraints/gso_top.sdc
-	REPORT_SOURCE_DIR=$(TOP_FINAL_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
-	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) REPORT_FILE=$(TOP_WORK)/reports/asap7/gso_top/$(TOP_FINAL_VARIANT)/timing_$*.rpt \
-	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) NUM_CORES=1 run CORNERS=$(word 2,$(subst _, ,$*)) \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl RUN_LOG_NAME_STEM=timing_$* >/dev/null
-	grep -h "^timing report" $@
-
-top-timing: $(TOP_TIMING_REPORTS)
 
 top-eco: $(TOP_FINAL_RESULTS)/6_final.gds
 
@@ -525,13 +516,37 @@ HOLD_STAGES = tree:$(TOP_RESULTS)/4_cts.odb global_route:$(TOP_RESULTS)/5_1_grt.
   route:$(TOP_RESULTS)/6_final.odb eco:$(TOP_ECO_RESULTS)/6_final.odb
 
 .PHONY: hold-census
-hold-census: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_TIMING_VIEWS) scripts/hold_buffers.tcl scripts/hold_census.py
+# a report of the layout that stands, which it never rebuilds
+hold-census:
+	@for entry in $(HOLD_STAGES); do \
+	  test -f $${entry#*:} || { echo "hold census: $${entry#*:} not found"; exit 1; }; \
+	done
 	mkdir -p $(HOLD_CENSUS)
 	for entry in $(HOLD_STAGES); do \
 	  LIST_FILE=$(HOLD_CENSUS)/$${entry%%:*}.txt DESIGN_ODB=$${entry#*:} \
 	    $(OPENROAD) -no_init -exit scripts/hold_buffers.tcl >/dev/null || exit 1; \
 	done
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LANE_LIB=$(LANE_VIEWS)/gso_lane_fast.lib DESIGN_ODB=$< \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LANE_LIB=$(LANE_VIEWS)/gso_lane_fast.lib DESIGN_ODB=$(TOP_FINAL_RESULTS)/6_final.odb \
 	  STAGE_LISTS="$(foreach entry,$(HOLD_STAGES),$(firstword $(subst :, ,$(entry))) $(HOLD_CENSUS)/$(firstword $(subst :, ,$(entry))).txt)" \
 	  CENSUS_FILE=$(HOLD_CENSUS)/census.tsv $(OPENROAD) -no_init -exit scripts/hold_buffers.tcl > $(HOLD_CENSUS)/census.log
 	python3 scripts/hold_census.py $(HOLD_CENSUS)/census.tsv | column -t -s "$$(printf '\t')"
+
+# the flow's last timing report, one corner and one mode a session, read as
+# sign-off reads them (flow/common/timing_report.tcl); on release 1.0's layout
+# it gave sign-off's worst setup at SS and hold at FF in each path group
+# (runs/gso_top_hold_recovery.rst)
+TOP_TIMING_DIR = $(TOP_WORK)/reports/asap7/gso_top/$(TOP_FINAL_VARIANT)
+TOP_TIMING_REPORTS = $(foreach mode,func shift capture mbist,$(foreach corner,SS FF,$(TOP_TIMING_DIR)/timing_$(mode)_$(corner).log))
+
+$(TOP_TIMING_DIR)/timing_%.log: $(TOP_FINAL_RESULTS)/6_final.odb flow/common/timing_report.tcl constraints/gso_top.sdc \
+    $(HANDOFF_CHECK)/liberty/gso_top_SS.list $(HANDOFF_CHECK)/liberty/gso_top_FF.list
+	mkdir -p $(@D)
+	REPORT_LIBERTY=$(HANDOFF_CHECK)/liberty/gso_top_$(word 2,$(subst _, ,$*)).list \
+	  REPORT_ODB=$(TOP_FINAL_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
+	  REPORT_SDC=$(CURDIR)/constraints/gso_top.sdc SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) \
+	  REPORT_CORNER=$(word 2,$(subst _, ,$*)) REPORT_FILE=$(TOP_TIMING_DIR)/timing_$*.rpt \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/common/timing_report.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
+	grep -h "^timing report" $@
+
+top-timing: $(TOP_TIMING_REPORTS)
