@@ -7,13 +7,9 @@ one for each 50 GbE port. The block is fed from bumps directly, uses every
 metal layer up to M9 and leaves no routing resource over its area to the
 chip. Coordinates are in um from the block's lower-left corner, north up.
 
-Measured figures come from the final layouts that make signoff 1 built
-from a clean checkout (commit 84a0536, runs/make_signoff_1.rst): lane ECO 3
-(lane sign-off 5, byte for byte the layout of lane sign-off 4) and the top
-after its ECO round and threshold-flavor stage (top sign-off 6), both
-SIGNOFF PASS and recorded in runs/, unless a row says otherwise. The block
-is not signed off: the project's flat timing fails on the port-register
-skew at two lane boundaries (README). The LEF abstract of
+Measured figures come from release 1.0 (commit 17745db): the layouts that
+make signoff 2 built, signed by make signoff 3 and by both release runs
+(runs/release_1_0.rst), unless a row says otherwise. The LEF abstract of
 the final layout is the reference for every coordinate.
 
 Outline
@@ -101,9 +97,8 @@ its layer and its centre. The order along each edge is the following:
   reg_rst_n, tck, trst_n, tms, tdi, tdo, tdo_en, scan_out[0] to
   scan_out[63]
 
-The files in build/handoff at present come from the previous layouts (523
-top pins on the old outline, 721 lane pins) and must not be used with this
-outline. gso_lane now has 705 pins, all on its west edge between y 1.08 and
+``make handoff`` writes the pin orders of the final layouts (523 top pins,
+705 lane pins), byte for byte the files in handoff/. gso_lane has 705 pins, all on its west edge between y 1.08 and
 55 um of its own frame, on M4 and M6, each 1 um long into the lane so that
 the top can land a via on it from M7.
 
@@ -542,8 +537,10 @@ unless done reads 1. The MBIST check on the gate-level netlists (make
 mbist-sim, scripts/mbist_sim.py) runs this procedure through the TAP. On the
 previous layouts it read 0x0a070001 with done 2,960 ns after the start's
 Update-DR, and a stuck bit planted in lane 2 buffer B or in key bank 1 was
-reported for that macro alone (runs/mbist_results.rst). It is to be run
-again on the final netlists.
+reported for that macro alone (runs/mbist_results.rst). On release 1.0's
+final netlists, in make signoff 3, it passed for all 14 macros in 2,567
+cycles and reported the planted fault for its macro alone
+(runs/release_1_0.rst).
 
 Views
 -----

@@ -32,8 +32,11 @@ step passed": both sign-off runs SIGNOFF PASS and every own check passes
 layouts are those that make signoff 2 (commit 51fdb1d,
 runs/make_signoff_2.rst) built: the top from synthesis by the committed
 flow, the lane as lane clean 1 rebuilt it byte for byte from an empty build
-folder; make signoff 3 found both up to date. No make -o was used. No single
-run has built both levels from an empty folder (about 7 hours). What stands:
+folder; make signoff 3 found both up to date. No make -o was used. A later
+make signoff of f49a821 (release 1.0's flow) from a clean checkout with an
+empty build folder ended "make signoff: every step passed" in 3 h 36 min on
+15 cores, with runs/signoff.csv and both pin orders byte for byte as
+committed. What stands:
 
 - The lane: SIGNOFF PASS in lane sign-off 7 (27 checks) and lane release 2
   (29 checks, with lock and record): setup +21.2 ps at SS, hold +4.7 ps at
@@ -54,11 +57,19 @@ run has built both levels from an empty folder (about 7 hours). What stands:
   lanes' outputs with 10 ps more uncertainty, and the threshold-flavor
   stage trims each lane's chain against the top registers that face it
   (runs/lane_clock_trial.rst).
-- The hand-off (`make handoff`, run inside make signoff 3) holds both
-  levels' GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and
-  pin order; the pin orders are byte for byte the files in handoff/.
+- The hand-off (`make handoff`) holds both levels' GDS, LEF, Liberty per
+  corner, netlist, one SPEF (the kit has one RC corner), one SDC per mode
+  written by the timing tool and read back, and the pin order; the pin
+  orders are byte for byte the files in handoff/. The per-mode SDCs were
+  first written on release 1.0's layouts after the release
+  (doc/integration.rst, Timing constraints).
 - Small margins stay listed (Moroni-GSO specification, Known weaknesses):
   top hold +2.6 ps at FF, flat hold +1.4 ps at FF.
+
+Main has moved on from release 1.0: its top flow is that of the hold and
+clock recovery (runs/gso_top_hold_recovery.rst), whose trial top is
+recorded there and has not been signed off as a release. Release 1.0 is
+built from its own commit, 17745db; the figures below are release 1.0's.
 
 signoff/pending is empty: nothing is open. The RTL is frozen at dbf1eed with
 two later changes (Moroni-GSO specification, section RTL freeze). Figures
@@ -115,7 +126,9 @@ package rumur.
 | `make lane-place`, `make top-place` | the flow of one level through detailed placement |
 | `make lane-final`, `make lane-eco`, `make top-final`, `make top-eco` | routing, fill, final report and GDS; the ECO on each level's routed database (the top's one ECO round, then its threshold-flavor stage on the routed round) |
 | `make lane-abstract` | the lane's LEF and Liberty views, one corner a session |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and pin order of both levels in build/handoff |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, one SDC per mode (read back into sta) and pin order of both levels in build/handoff |
+| `make top-timing` | the top's last timing report, one corner and one mode a session, read as sign-off reads them |
+| `make hold-census` | the final top's hold buffers by the stage that inserted them and the endpoints they serve |
 | `make signoff` | every level to GDS, `signoff run` at the lane and the top, and the project's own checks below |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make unit` | every unit bench in tb/unit (outside CI), each judged on its own pass line |
