@@ -1201,10 +1201,16 @@ These points are known and accepted for now.
   +1.4 ps at FF; setup is +25.9 ps at SS at the top and +21.2 ps in the
   lane (make signoff 2). The lane clock trim of the threshold-flavor stage
   has no knob on lane 2, whose chain came out all SLVT; it needed none
-  (31.3 ps of lane-boundary skew against 50). make signoff takes about 4 h
-  40 min from the top's synthesis with the lane's build at hand, and about
-  7 hours with the lane from synthesis, so the lane's clean rebuild (lane
-  clean 1) and the top's (make signoff 1 and 2) ran as two runs.
+  (31.3 ps of lane-boundary skew against 50). A make signoff of both
+  levels from an empty build folder took 3 h 36 min on 15 cores (f49a821,
+  release 1.0's flow).
+* Release 1.0's top holds 6,879 hold buffers, a fifth of its placed cells.
+  Most serve scan links between flops on different clock leaves (4,123),
+  the SRAMs' 50 ps write-data hold (1,100), stage3_key behind a late branch
+  of its gated clock, the ingress registers clocked 36 ps after the port
+  budgets' reference, and the lane outputs (runs/gso_top_hold_recovery.rst).
+  The SRAM clocks cannot move earlier while the address setup from
+  u_flow_state.sweeping stays at +28 ps at SS.
 * Six mutant survivors remain on the RTL with the two changes after the
   freeze, three at each level in sign-off's default draw. None of them
   changes what this specification defines at a port, for the reasons in the

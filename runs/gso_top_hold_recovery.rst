@@ -200,3 +200,21 @@ rerouting of only the changed nets and their row neighbours.
     detailed route: [INFO DRT-0199]   Number of violations = 0.   (76:47 at 11 threads)
     eco:          worst slack max 11.80 / min -15.17 before repair
     eco: 616 cells changed, 2943 nets rerouted, 0 of them for the source's route violations
+    [INFO DRT-0199]   Number of violations = 10247.       (the ECO route's first pass, 23:26)
+    [INFO DRT-0199]   Number of violations = 689.         (first repair round)
+    [ERROR DRT-1231] Pin u_egress.u_skid.out_tdata\[102\]$_DFFE_PP_/SE does not have access point
+    eco: route stopped at u_egress.u_skid.out_tdata\[102\]$_DFFE_PP_/SE without an access point; 40 nets near it freed, attempt 2
+
+The tree stage's scan reorder cut that stage's scan buffers from 1,547 to
+342 and its hold buffers from 3,305 to 2,235; global route added 761, about
+as many as before. The base route now runs to no violations (76:47 at 11
+threads, against 52:58 for the two rounds of release 1.0), and the ECO,
+reading the extraction as sign-off does, changed 616 cells where release
+1.0's changed 3,092, and freed 2,943 nets where release 1.0's freed every
+one of 23,462.
+
+The ECO's route of only those nets met the router's DRT-1231 in its second
+repair round, on the scan enable pin of an unchanged egress flop, as the
+full reroute of release 1.0 was written to avoid. The ECO's own handling
+freed the 40 nets within 1 um of the pin and started the route again.
+

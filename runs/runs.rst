@@ -95,6 +95,10 @@ lane release 2       17745db   signoff run      +21.2       n/a       +4.7    n/
 top sign-off 8       17745db   signoff run      +25.9       n/a       +2.6    n/a       0          SIGNOFF PASS, 28 checks          release_1_0.rst
 top release 2        17745db   signoff run      +25.9       n/a       +2.6    n/a       0          --release: SIGNOFF PASS, 30      release_1_0.rst
 flat timing s-o 8    17745db   own check        +19.8       0.0       +1.4    n/a       n/a        passes, skew 36.7 ps at worst    release_1_0.rst
+top hold tree 1      c2b33ae   clock tree       +23.4       0.0       +5.0    n/a       n/a        2,235 hold buffers (3,305)       gso_top_hold_recovery.rst
+top hold grt 1       c2b33ae   global route     +0.1        0.0       +5.0    0         n/a        761 hold buffers (758)           gso_top_hold_recovery.rst
+top hold route 1     c2b33ae   detailed route   +11.8       n/a       -15.2   n/a       0          76:47, no violations             gso_top_hold_recovery.rst
+top hold ECO 1       c2b33ae   ECO round        n/a         n/a       n/a     n/a       n/a        616 cells, 348 hold buffers      gso_top_hold_recovery.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
@@ -177,3 +181,11 @@ up to date (those of lane sign-off 6 and top sign-off 7) and ran both
 sign-off runs with --record and every own check, and `signoff run --release`
 at both levels in the main work tree on the same build folder (out folders
 build/signoff/lane_release and build/signoff/top_release).
+
+"top hold tree 1" to "top hold ECO 1" are the trial top of the hold and
+clock recovery, from release 1.0's placement in a work folder of its own:
+the tree and global route figures from their stages' repair (placement and
+global-route parasitics, flow SDC), "top hold route 1" the ECO's reading of
+the routed, extracted base (SPEF before SDC), "top hold ECO 1" the ECO's
+changes; its route met DRT-1231 and was started again
+(runs/gso_top_hold_recovery.rst).
