@@ -218,3 +218,40 @@ repair round, on the scan enable pin of an unchanged egress flop, as the
 full reroute of release 1.0 was written to avoid. The ECO's own handling
 freed the 40 nets within 1 um of the pin and started the route again.
 
+Release 1.0 against the trial so far. The trial's figures are those of its
+ECO round's placed database (6_eco_placed.odb, before its route), counted
+the same way as sign-off counts placed cells and area; no sign-off run has
+read the trial yet, so its timing, power and drop are not measured.
+
+==============================================  ============  ==========================
+figure                                          release 1.0   trial (ECO round, placed)
+==============================================  ============  ==========================
+hold buffers                                    6,879         3,344
+  tree / global route / ECO                     3,305 / 758   2,235 / 761 / 348
+                                                / 2,816
+  scan shift paths                              4,123         631
+  SRAM pins                                     1,100         1,059
+  flow-state registers                          818           869
+  lane outputs into the egress                  345           344
+  ingress and other input ports                 248           259
+  other registers, crossings, lane inputs       245           182
+placed cells                                    35,788        32,188
+standard-cell area                              5,270.4 um2   5,010.4 um2
+base route                                      2 rounds,     76:47 to 0 violations
+                                                ~1,300 left
+ECO                                             3,092 cells,  616 cells, 2,943 nets;
+                                                23,462 nets   route met DRT-1231, retried
+                                                from guides
+==============================================  ============  ==========================
+
+The job's targets against these figures: hold buffers at most 3,439 (half
+of release 1.0's) is met by the trial's 3,344 at its ECO round; hold at
+FF of +5 ps, setup at SS of +15 ps, cell area and workload power below
+release 1.0's, and the other targets wait for the trial's routed layout and
+a sign-off run on it. Not run on the trial: its ECO route's end, the
+threshold-flavor stage, ``make top-timing``, any ``signoff run``, flat
+timing, and the own checks.
+
+Generators: ``make hold-census`` (the census tables), the analysis sessions
+of this record were openroad sessions on the named databases, run by hand.
+
