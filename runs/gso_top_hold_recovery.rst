@@ -252,6 +252,10 @@ a sign-off run on it. Not run on the trial: its ECO route's end, the
 threshold-flavor stage, ``make top-timing``, any ``signoff run``, flat
 timing, and the own checks.
 
-Generators: ``make hold-census`` (the census tables), the analysis sessions
-of this record were openroad sessions on the named databases, run by hand.
+The census tables come from ``make hold-census`` (scripts/hold_buffers.tcl
+and scripts/hold_census.py, run on release 1.0's build and on the trial's
+databases). The other analysis sessions quoted here (the netlist with its
+hold buffers removed, the reading orders, the reorder and leaf-delay
+trials) ran in openroad on the named databases, and their scripts are not
+part of the repository.
 
