@@ -216,7 +216,17 @@ one of 23,462.
 The ECO's route of only those nets met the router's DRT-1231 in its second
 repair round, on the scan enable pin of an unchanged egress flop, as the
 full reroute of release 1.0 was written to avoid. The ECO's own handling
-freed the 40 nets within 1 um of the pin and started the route again.
+freed the 40 nets within 1 um of the pin and started the route again,
+which passed the second round this time::
+
+    [INFO DRT-0199]   Number of violations = 13503.       (first pass of the second attempt)
+    [INFO DRT-0199]   Number of violations = 1749.        (first repair round)
+    [INFO DRT-0199]   Number of violations = 1300.        (second repair round)
+
+The route was in its third repair round, 70 minutes after the ECO's route
+first started, when the work stopped; its end is not known. Release 1.0's
+full reroute from the guides took 80 minutes in all, so routing only the
+changed nets has not yet shown a gain in time.
 
 Release 1.0 against the trial so far. The trial's figures are those of its
 ECO round's placed database (6_eco_placed.odb, before its route), counted
@@ -240,8 +250,8 @@ standard-cell area                              5,270.4 um2   5,010.4 um2
 base route                                      2 rounds,     76:47 to 0 violations
                                                 ~1,300 left
 ECO                                             3,092 cells,  616 cells, 2,943 nets;
-                                                23,462 nets   route met DRT-1231, retried
-                                                from guides
+                                                23,462 nets   route met DRT-1231, retried,
+                                                from guides   1,300 left after round 2
 ==============================================  ============  ==========================
 
 The job's targets against these figures: hold buffers at most 3,439 (half
