@@ -223,10 +223,18 @@ which passed the second round this time::
     [INFO DRT-0199]   Number of violations = 1749.        (first repair round)
     [INFO DRT-0199]   Number of violations = 1300.        (second repair round)
 
-The route was in its third repair round, 70 minutes after the ECO's route
-first started, when the work stopped; its end is not known. Release 1.0's
-full reroute from the guides took 80 minutes in all, so routing only the
-changed nets has not yet shown a gain in time.
+It then stalled and ran out its 64 repair rounds with violations left::
+
+    [INFO DRT-0195] Start 64th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 417.
+
+about 100 minutes after the ECO's route first started, against 80 minutes
+in all for release 1.0's full reroute from the guides, which ended clean.
+make went on through the threshold-flavor stage and the GDS, so the trial's
+final layout carries those 417 violations and is not one to sign. The
+router cannot yet route only the changed nets of this top: the next run
+keeps the full reroute (ECO_REROUTE_ALL = 1, with the 7 ps margin and the
+SDC after the SPEF), which is what release 1.0 used and why.
 
 Release 1.0 against the trial so far. The trial's figures are those of its
 ECO round's placed database (6_eco_placed.odb, before its route), counted
@@ -251,7 +259,7 @@ base route                                      2 rounds,     76:47 to 0 violati
                                                 ~1,300 left
 ECO                                             3,092 cells,  616 cells, 2,943 nets;
                                                 23,462 nets   route met DRT-1231, retried,
-                                                from guides   1,300 left after round 2
+                                                from guides   417 left after 64 rounds
 ==============================================  ============  ==========================
 
 The job's targets against these figures: hold buffers at most 3,439 (half

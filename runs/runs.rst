@@ -98,7 +98,7 @@ flat timing s-o 8    17745db   own check        +19.8       0.0       +1.4    n/
 top hold tree 1      c2b33ae   clock tree       +23.4       0.0       +5.0    n/a       n/a        2,235 hold buffers (3,305)       gso_top_hold_recovery.rst
 top hold grt 1       c2b33ae   global route     +0.1        0.0       +5.0    0         n/a        761 hold buffers (758)           gso_top_hold_recovery.rst
 top hold route 1     c2b33ae   detailed route   +11.8       n/a       -15.2   n/a       0          76:47, no violations             gso_top_hold_recovery.rst
-top hold ECO 1       c2b33ae   ECO round        n/a         n/a       n/a     n/a       n/a        616 cells, 348 hold buffers      gso_top_hold_recovery.rst
+top hold ECO 1       c2b33ae   ECO round        n/a         n/a       n/a     n/a       417        616 cells, 348 hold buffers      gso_top_hold_recovery.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
