@@ -232,6 +232,12 @@ about 100 minutes after the ECO's route first started, against 80 minutes
 in all for release 1.0's full reroute from the guides, which ended clean.
 make went on through the threshold-flavor stage and the GDS, so the trial's
 final layout carries those 417 violations and is not one to sign. The
+threshold-flavor stage read it (flow SDC, SPEF before SDC)::
+
+    vt swap: before, setup 15.72 ps, hold -1.56 ps
+
+so the ECO's 7 ps hold margin was not held on that unfinished route; the
+margin is to be judged again on a clean one. The
 router cannot yet route only the changed nets of this top: the next run
 keeps the full reroute (ECO_REROUTE_ALL = 1, with the 7 ps margin and the
 SDC after the SPEF), which is what release 1.0 used and why.
