@@ -284,9 +284,12 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gd
 # heads on late leaves moved down their chains
 # (flow/gso_top/eco_scan_heads.tcl), then slew and capacitance with a 20%
 # margin under the flow's dont-use list, setup and hold. The SDC is read
-# after the SPEF, as in sign-off. Only the nets of new, resized or moved cells
-# and of their row neighbours are routed again; the base route runs to no
-# violations, so that no other net needs it.
+# after the SPEF, as in sign-off. The base route runs to no violations, so
+# that the ECO reads finished wires; the ECO then routes every signal net
+# again from its guides (ECO_REROUTE_ALL), because routing only the nets of
+# new, resized or moved cells and their row neighbours stopped on a pin of an
+# unchanged flop without an access point and ended with 417 violations after
+# 64 rounds (runs/gso_top_hold_recovery.rst).
 # The hold margin is the sign-off target (+5 ps) and the gap measured
 # between this view and sign-off's on release 1.0's layout: 0.7 ps with both
 # corners loaded against one, plus 1.3 ps for the new wires of the nets
@@ -303,7 +306,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl 
 	ECO_SOURCE_DIR=$(TOP_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
 	  ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_DESIGN_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=7 \
 	  ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt ECO_PRE_TCL="$(TOP_ECO_HOOKS)" \
-	  ECO_SCAN_PORT_BUFFERS=0 ECO_SDC_AFTER_SPEF=1 \
+	  ECO_SCAN_PORT_BUFFERS=0 ECO_SDC_AFTER_SPEF=1 ECO_REROUTE_ALL=1 ECO_ROUTE_END_ITER=12 \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco >/dev/null
 	grep -h -E "^eco:|^clock (fix|repeater|balance)|^scan heads|worst slack" $(TOP_ECO_LOGS)/6_eco.log
