@@ -79,7 +79,8 @@ cycle, and reg_rdata is valid in that cycle. The host must drop reg_req in
 the cycle after reg_ack, and the port starts no new access until it has seen
 reg_req low.
 
-On a core that is idle and out of reset, reg_ack rises at the third rising
+On a core that is out of reset and finishing no earlier access, with or
+without traffic, reg_ack rises at the third rising
 edge of reg_clk after the edge that takes reg_req, or the fourth when that
 sample is metastable, for every access other than COMMIT and FLOW_SELECT.
 On a write, reg_rdata holds what a read of that address returns, which is 0
@@ -125,8 +126,8 @@ Host buffer and datagram
 
 A host buffer is a 42-byte header template followed by the payload. The
 template is Ethernet II (14 bytes), IPv4 without options (20 bytes) and UDP
-(8 bytes). A buffer of 42 bytes or fewer has no payload, and is dropped and
-counted.
+(8 bytes). A host buffer may be of any length. A buffer of 42 bytes or fewer
+has no payload, and is dropped and counted.
 
 The payload is cut into records of the flow's record size S (1 to 1,968
 bytes), and the last record holds the remainder. S is taken from the flow
@@ -190,7 +191,7 @@ sequence word  63:48      epoch
 config word    31:0       salt, salt byte 0 (first IV byte) at bits 31:24
                47:32      record size S in bytes
                48         flow valid
-               63:49      zero
+               63:49      zero (other values are stored and ignored)
 =============  =========  =============================================
 
 A flow whose next sequence number is 2^48 - 1 is exhausted. That number is
@@ -238,7 +239,8 @@ REFUSE_COUNT and changes nothing else, so the staging and the mask stay as
 they are. STATUS[17] and STATUS[18] give the reasons for the last refusal,
 and both can be set. An accepted commit writes the key,
 sequence and config words of the flow in one bank cycle, clears the mask and
-STATUS[18:16], and is acknowledged after the write.
+STATUS[18:16], leaves the staging words as they are, and is acknowledged
+after the write.
 
 A core reset clears the staging, the mask, the counters, FLOW_SEQ and
 FLOW_CFG, and FLOW_SEQ_LO to FLOW_CFG_HI read 0 until the first FLOW_SELECT
@@ -319,7 +321,7 @@ no parameter that the top overrides.
 port               dir    meaning
 =================  =====  ===============================================
 core_clk           in     clock
-core_rst_n         in     synchronous reset, active low, from the top
+core_rst_n         in     synchronous reset, active low, from the top, low for at least one cycle
 test_mode          in     static test mode (clock-gate test enable)
 scan_en            in     scan shift enable
 scan_in[15:0]      in     scan chain inputs
@@ -395,8 +397,10 @@ with the end carries folded in:
   (as 0x00, proto), offsets 34-37, and offsets 42 to the end, padded to even
   length
 
-The egress adds the total length and identification to the first sum and
-twice the UDP length to the second, and complements both.
+A sum that is zero may read 0x0000 or 0xFFFF. The egress adds the total
+length and identification to the first sum and twice the UDP length to the
+second, and complements both. Datagram offsets 16-19, 24-25 and 38-41 hold
+the template's bytes, which the egress replaces.
 
 Lane buffer
 ~~~~~~~~~~~

@@ -42,8 +42,8 @@ the top. The lane's RTL stays in the top's design with no parameter override,
 and the lane is tested where it stands by the top's testbench. The lane's
 power is that of instance dut.u_lane0 in the workload run (+test=workload).
 The lane parameter GHASH_DIGIT_BITS sets how many bits of the GHASH operand
-are taken in a cycle. Any value from 16 to 32 keeps the throughput, so it is
-the area variable. The first synthesis (SS corner, 1.0 GHz) set its default to
+are taken in a cycle. It must divide 128, so it is 16 or 32. Either keeps
+the throughput, so it is the area variable. The first synthesis (SS corner, 1.0 GHz) set its default to
 16, because 32 adds about 4,200 cells to a lane that is already above its
 estimate.
 
