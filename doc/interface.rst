@@ -267,9 +267,15 @@ Ordering where requests meet
   RECORD_COUNT). Dispatched records drain to the MAC, and only then does
   March C- start. Records cut but not dispatched when the stop came are
   discarded and never sent. After the run every config word is swept to
-  invalid, and in_tready reopens. The host buffer cut by the stop is then
-  discarded up to its in_tlast and counted as one dropped buffer, while its
-  records dispatched before the stop stand.
+  invalid, and in_tready reopens. A host buffer is cut by the stop when at
+  least one of its beats was transferred (in_tvalid and in_tready high)
+  before in_tready fell and its in_tlast was not. Its remaining beats,
+  including those sent after the run, are discarded up to its in_tlast, and
+  it counts as one dropped buffer. Every other buffer that loses a record to
+  the stop also counts as one dropped buffer, and no buffer is counted
+  twice. Records dispatched before the stop stand. A buffer of which no beat
+  was transferred before in_tready fell is taken after the run like any
+  other buffer.
 * A commit meets an MBIST start. It is performed either before the run,
   and is then swept to invalid, or after the sweep. Which one is free.
 * An MBIST start is written during a core reset. It stays pending and runs

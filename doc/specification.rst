@@ -1047,10 +1047,14 @@ A run goes through these steps:
 #. in_tready and flow-table access reopen, and MBIST_STATUS shows done, the
    fail bits and the cycle count.
 
-A host buffer cut by the run is discarded up to its in_tlast and counted as
-dropped. All flows are invalid after a run, and the host must commit its
-flows again. A commit or FLOW_SELECT that arrives during the run waits, with
-reg_ack low, and is performed after the sweep.
+The boundary of the cut is judged at the ingress port. A host buffer of which
+at least one beat was transferred before in_tready fell, and whose in_tlast
+was not, is discarded up to its in_tlast and counted as one dropped buffer,
+even when its first beats still wait in the ingress register slice. Any other
+buffer that loses a record to the run is also counted once. All flows are
+invalid after a run, and the host must commit its flows again. A commit or
+FLOW_SELECT that arrives during the run waits, with reg_ack low, and is
+performed after the sweep.
 
 TAP
 ~~~

@@ -78,6 +78,7 @@ module gso_top (
   logic [15:0]  ingress_keep;
   logic         ingress_last;
   logic [8:0]   ingress_user;
+  logic         ingress_cut;
   logic         segmenter_idle;
   logic         table_ready;
   logic         mbist_hold;
@@ -98,7 +99,8 @@ module gso_top (
     .ingress_data  (ingress_data),
     .ingress_keep  (ingress_keep),
     .ingress_last  (ingress_last),
-    .ingress_user  (ingress_user)
+    .ingress_user  (ingress_user),
+    .ingress_cut   (ingress_cut)
   );
 
   // segmenter
@@ -133,6 +135,7 @@ module gso_top (
     .ingress_keep        (ingress_keep),
     .ingress_last        (ingress_last),
     .ingress_user        (ingress_user),
+    .ingress_cut         (ingress_cut),
     .table_ready         (table_ready),
     .mbist_hold          (mbist_hold),
     .drop_pulse          (drop_pulse),

@@ -14,7 +14,8 @@ module ingress_skid (
   output logic [127:0] ingress_data,
   output logic [15:0]  ingress_keep,
   output logic         ingress_last,
-  output logic [8:0]   ingress_user
+  output logic [8:0]   ingress_user,
+  output logic         ingress_cut
 );
 
   logic         skid_valid;
@@ -25,6 +26,9 @@ module ingress_skid (
   logic         take;
   logic         main_open;
   logic         skid_valid_next;
+  logic         skid_cut;
+  logic         port_open;
+  logic         stopped;
 
   assign take      = in_tvalid && in_tready;
   assign main_open = !ingress_valid || ingress_ready;
@@ -48,6 +52,28 @@ module ingress_skid (
         ingress_valid <= skid_valid || take;
       skid_valid <= skid_valid_next;
       in_tready  <= !skid_valid_next && table_ready && !mbist_hold;
+    end
+  end
+
+  // mbist cut
+  // mark the waiting beats of a buffer that the port had started but not
+  // finished when in_tready fell for mbist, so that the segmenter discards
+  // the whole buffer after the run instead of taking them as a new one
+  assign stopped = mbist_hold && !in_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_open   <= 1'b0;
+      skid_cut    <= 1'b0;
+      ingress_cut <= 1'b0;
+    end else begin
+      if (take)
+        port_open <= !in_tlast;
+      skid_cut <= skid_valid && (skid_cut || (stopped && port_open));
+      if (main_open)
+        ingress_cut <= skid_valid && skid_cut;
+      else if (stopped && port_open && !(skid_valid && ingress_last))
+        ingress_cut <= 1'b1;
     end
   end
 

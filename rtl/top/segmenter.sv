@@ -8,6 +8,7 @@ module segmenter (
   input  logic [15:0]  ingress_keep,
   input  logic         ingress_last,
   input  logic [8:0]   ingress_user,
+  input  logic         ingress_cut,
 
   input  logic         table_ready,
   input  logic         mbist_hold,
@@ -255,6 +256,8 @@ module segmenter (
               2'd0: begin
                 if (ingress_last)
                   drop_pulse <= 1'b1;
+                else if (ingress_cut)
+                  state <= DISCARD;
                 else
                   template_index <= 2'd1;
               end
