@@ -363,8 +363,8 @@ The lanes take the synchronized core reset from a register of the top and
 register it again at their own port, so they enter and leave reset two
 core_clk edges after the top's own logic. The 24-cycle minimum covers those
 two edges. Each minimum is derived in the Moroni-GSO specification, section
-Minimum reset lengths. A shorter core reset can make the block perform a
-register access twice.
+Minimum reset lengths. With a shorter core reset, reg_ack for an access
+performed before the reset can come after the pin rises.
 
 At power-up all three resets are asserted together, with core_clk and
 reg_clk running, for at least their minimum lengths. They may be released in

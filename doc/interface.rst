@@ -103,15 +103,20 @@ the pin rises, one edge later when the first sample is metastable. Transfers
 can still take place up to and including the edge at which it enters reset,
 and a beat taken then belongs to the buffer or frame that the reset cuts.
 While the core is in reset, in_tready and out_tvalid are low, out_abort is
-high and the core acknowledges no access. After a core reset the config
+high and the core takes no new access. After a core reset the config
 words are swept to invalid before in_tready rises, and the segmenter then
 discards ingress beats up to and including the first in_tlast and counts one
 dropped buffer, because the source may be in the middle of a buffer.
 
-reg_ack can still rise while core_rst_n is low, for an access that the core
-finished before the reset, and the reset clears what that access wrote.
-Every reg_ack after core_rst_n rises belongs to an access performed after the
-reset.
+An access is performed before a core reset when the core acknowledged it
+before the reset took effect, or when it is a COMMIT whose bank write was
+done by then. Its reg_ack still comes, while core_rst_n is low when the pin
+is held for the minimum length. The reset then clears what such an access
+wrote to the registers, but the key and sequence words of a COMMIT stay in
+the flow table. Any other access that the core has taken is performed once
+after the reset, on the state that the reset left, so a COMMIT is then
+refused for missing words. Every reg_ack after core_rst_n rises belongs to an
+access performed after the reset.
 
 An access that was not acknowledged when reg_rst_n fell may have been
 performed once. If reg_req is still high after the reset, the port starts

@@ -557,9 +557,10 @@ Reset of one domain
    * - core_rst_n
      - segmenter, flow-state pipeline and write-back buffer, dispatch,
        scoreboard, lanes, egress, staging and written-word mask, counters,
-       FLOW_SEQ and FLOW_CFG, the core side of the register handshake, the
+       FLOW_SEQ and FLOW_CFG, a register access not yet performed, the
        MBIST controllers (a run stops, done, busy and fail bits clear)
-     - in_tready and out_tvalid low, out_abort high, no reg_ack
+     - in_tready and out_tvalid low, out_abort high, reg_ack only for an
+       access performed before the reset
      - config words swept to invalid (256 cycles), then in_tready and
        flow-table accesses open, and the segmenter discards ingress beats up
        to the first in_tlast and counts a dropped buffer
@@ -576,11 +577,18 @@ Reset of one domain
 
 A core reset leaves the key and sequence macros as they are, but all flows
 are invalid after the sweep. It does not touch the register-port front end or
-the TAP. reg_ack can still rise while core_rst_n is low, for an access that
-the core finished before the reset, and the reset then clears what that
-access wrote. Every reg_ack after core_rst_n rises belongs to an access
-performed after the reset, on the state that the reset left. A pending MBIST
-start request survives the reset and runs once the sweep has ended.
+the TAP. An access counts as performed before the reset when the core has
+raised its acknowledge by the edge at which the reset acts, or when it is a
+commit whose bank write is done by that edge. The core keeps the acknowledge
+of such an access through the reset until it sees the request fall, and the
+reset clears the registers that the access wrote. The key and sequence words
+of a commit stay in the macros. Every other access in progress is dropped at
+that edge, and because the front end still holds its request, the core
+performs it once after the reset, on the state that the reset left. No
+commit is issued to the flow table in the cycle before the reset acts. Every
+reg_ack after core_rst_n rises belongs to an access performed after the
+reset. A pending MBIST start request survives the reset and runs once the
+sweep has ended.
 
 A register reset leaves the staging, the mask, the counters and the flow
 table as they are. The core sees the request fall. An access that it has not
@@ -674,11 +682,14 @@ Minimum reset lengths
    * - core_rst_n
      - core_clk and reg_clk
      - 24 core_clk cycles (24 ns)
-     - The reset clears an acknowledge that it cuts at most 4 ns after the
-       pin falls, and the front end needs 2 reg_clk cycles to raise reg_ack
-       and drop its request. At 24 ns every reg_ack for an access done
-       before the reset comes while core_rst_n is still low, and no access
-       is performed twice.
+     - The reset acts at most 3 ns after the pin falls, 4 ns with a
+       metastable sample, and the acknowledge of an access performed by
+       then is kept. The front end raises reg_ack at most 3 reg_clk cycles
+       (15 ns) after that acknowledge rises, 4 cycles (20 ns) with a
+       metastable sample. With one such sample reg_ack comes at most 23 ns
+       after the pin falls, so at 24 ns every reg_ack for an access done
+       before the reset comes while core_rst_n is still low. No access is
+       performed twice at any length.
    * - reg_rst_n
      - reg_clk and core_clk
      - 4 reg_clk cycles (20 ns)
@@ -694,19 +705,20 @@ Minimum reset lengths
        handshake.
 
 Each minimum includes the two reset_sync stages and one sample that may be
-metastable. The testbench on the RTL passes with core_rst_n held for 15 ns and
-fails at 14 ns (+test=resets +part=transfer, seeds 1 to 3), so the core
-minimum keeps 9 ns of margin.
+metastable. The testbench on the RTL passes with core_rst_n held for 20 ns and
+fails at 19 ns (+test=resets +part=transfer, seeds 1 to 3), so the core
+minimum keeps 4 ns of margin.
 
-A core reset shorter than 24 cycles can make the core repeat an access that
-the front end has already finished, and then hand the repeat's acknowledge to
-the next access. Resets longer than the minimum are always safe.
+With a core reset shorter than 24 cycles, the reg_ack of an access performed
+before the reset can come after core_rst_n rises. Resets longer than the
+minimum are always safe.
 
 The crossings pass these synchronizers: u_core.u_request_sync,
 u_front.u_ack_sync, u_mbist.u_request_sync, u_tap.u_done_sync and
-u_tap.u_busy_sync. The access word is taken into cap_* and access_rdata into
-reg_rdata only when qualified by a synchronized level, and so are mbist_fail
-and mbist_cycles into dr_shift. trst_n is the only reset that acts without a
+u_tap.u_busy_sync. The core reset does not reset u_core.u_request_sync, so
+that the core sees the request fall while it is in reset. The access word is
+taken into cap_* and access_rdata into reg_rdata only when qualified by a
+synchronized level, and so are mbist_fail and mbist_cycles into dr_shift. trst_n is the only reset that acts without a
 synchronizer.
 
 Floorplan

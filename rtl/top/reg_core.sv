@@ -82,9 +82,11 @@ module reg_core (
   logic [31:0]  status;
   logic [31:0]  read_word;
 
+  // left out of the core reset, so that an access kept through the reset
+  // still sees its request fall
   sync_bit u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .data_in  (access_request),
     .data_out (request_sync)
   );
@@ -130,16 +132,26 @@ module reg_core (
   assign still_wanted = request_sync && !lost;
 
   // flow table requests
-  assign commit_valid = state == COMMIT && (issued || table_ready);
+  // no commit is issued in the cycle before the reset acts, because the flow
+  // table clears commit_done at that edge and the write would go unseen
+  assign commit_valid = state == COMMIT && (issued || table_ready) && rst_n;
   assign read_valid   = state == SELECT && (issued || table_ready);
 
   // access sequence
+  // a core reset keeps an acknowledged access, or a commit whose bank write is
+  // done, in ACK until the request falls. Any other access is dropped and is
+  // taken again from the held request after the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      access_ack <= 1'b0;
-      lost       <= 1'b0;
-      issued     <= 1'b0;
+      lost   <= 1'b0;
+      issued <= 1'b0;
+      if ((state == ACK && request_sync) || (state == COMMIT && commit_done && still_wanted)) begin
+        state      <= ACK;
+        access_ack <= 1'b1;
+      end else begin
+        state      <= IDLE;
+        access_ack <= 1'b0;
+      end
     end else begin
       issued <= (commit_valid || read_valid) && !operation_done;
       case (state)
