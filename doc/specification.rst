@@ -705,9 +705,9 @@ Minimum reset lengths
        handshake.
 
 Each minimum includes the two reset_sync stages and one sample that may be
-metastable. The testbench on the RTL passes with core_rst_n held for 20 ns and
-fails at 19 ns (+test=resets +part=transfer, seeds 1 to 3), so the core
-minimum keeps 4 ns of margin.
+metastable. A copy of the testbench with the core reset length as a plusarg
+passes +test=resets +part=transfer (seeds 1 to 3) on the RTL with core_rst_n
+held for 20 ns and fails at 19 ns, so the core minimum keeps 4 ns of margin.
 
 With a core reset shorter than 24 cycles, the reg_ack of an access performed
 before the reset can come after core_rst_n rises. Resets longer than the
