@@ -296,11 +296,14 @@ IR     register      bits   contents
 other  BYPASS        1
 =====  ============  =====  ===============================================
 
-A run starts when MBIST_CTRL changes from 0 to 1 at Update-DR. Busy reads 1
-from that Update-DR until the run and the sweep after it have ended. Done
-then reads 1 until the next start or a core reset. The fail bits and the
-cycle count read 0 unless done reads 1. A start while busy reads 1 is
-ignored. A start during a core reset or the sweep after it waits, and runs
+A run starts when MBIST_CTRL changes from 0 to 1 at the falling edge of tck
+in Update-DR, and it needs no further tck edge. in_tready and the flow table
+reopen after the sweep whether or not tck runs. Busy reads 1 from that
+Update-DR until the run and the sweep after it have ended and the TAP's
+start request has fallen. The request falls once the TAP has seen busy,
+which needs tck. Done then reads 1 until the next start or a core reset. The
+fail bits and the cycle count read 0 unless done reads 1. A start while busy
+reads 1 is ignored. A start during a core reset or the sweep after it waits, and runs
 after the sweep. Test-Logic-Reset cancels a start that has not begun. The fail bits, from bit 2, belong to lane 0 buffer A,
 lane 0 buffer B, lane 1 A, lane 1 B, lane 2 A, lane 2 B, lane 3 A, lane 3 B,
 key bank 0, key bank 1, sequence bank 0, sequence bank 1, config bank 0 and

@@ -1029,10 +1029,11 @@ bist_done.
 
 A run goes through these steps:
 
-#. An Update-DR that changes MBIST_CTRL from 0 to 1 raises a start request,
-   which is synchronized into core_clk. The TAP holds the request until it
-   sees busy, and the core keeps busy high until the request has dropped,
-   so a start with tck stopped after the Update-DR runs exactly once.
+#. An Update-DR that changes MBIST_CTRL from 0 to 1 raises a start request
+   at the falling edge of tck in that state, and the request is
+   synchronized into core_clk. The TAP holds the request until it sees
+   busy, and the core keeps busy high until the request has dropped, so a
+   start with tck stopped after that falling edge runs exactly once.
 #. The segmenter stops at once and closes in_tready. Records cut but not
    dispatched are discarded. The flow table takes no further lookup, commit
    or FLOW_SELECT.
@@ -1043,9 +1044,12 @@ A run goes through these steps:
    record or a descriptor without beats drops it at bist_start. The
    controller ignores core_idle for the first 8 cycles of the hold, because
    core_idle can lag a lookup that started as the hold rose.
-#. After the last operation the config words are swept to invalid.
-#. in_tready and flow-table access reopen, and MBIST_STATUS shows done, the
-   fail bits and the cycle count.
+#. After the last operation the config words are swept to invalid. The run
+   and the sweep need core_clk only.
+#. in_tready and flow-table access reopen when the sweep ends, whether or
+   not tck runs. Busy stays high until the core has seen the TAP's request
+   fall, and MBIST_STATUS then shows done, the fail bits and the cycle
+   count.
 
 A host buffer cut by the run is discarded up to its in_tlast and counted as
 dropped. All flows are invalid after a run, and the host must commit its
@@ -1055,12 +1059,13 @@ reg_ack low, and is performed after the sweep.
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit IR. EXTEST and SAMPLE/PRELOAD
-select BYPASS, because the chip's pad ring holds the boundary cells.
-Test-Logic-Reset clears MBIST_CTRL and a pending start request, so that a
-TAP left in an unknown state cannot start MBIST in mission mode. The
-instructions and registers are listed in the Moroni-GSO interface, section
-TAP.
+The TAP follows IEEE 1149.1 with a 4-bit IR. The IR is updated on the
+falling edge of tck in Update-IR, and MBIST_CTRL on the falling edge in
+Update-DR. EXTEST and SAMPLE/PRELOAD select BYPASS, because the chip's pad
+ring holds the boundary cells. Test-Logic-Reset clears MBIST_CTRL and a
+pending start request, so that a TAP left in an unknown state cannot start
+MBIST in mission mode. The instructions and registers are listed in the
+Moroni-GSO interface, section TAP.
 
 Measured figures
 ----------------

@@ -137,13 +137,15 @@ module mbist_top (
           end
         end
         SWEEP: begin
-          // busy stays up until the tap has dropped its request, so that a
-          // request held while tck is stopped starts one run, not many
+          // the hold ends with the sweep, but busy stays up until the tap has
+          // dropped its request, so that a request held while tck is stopped
+          // starts one run, not many
+          if (table_ready && !sweep_request)
+            mbist_hold <= 1'b0;
           if (table_ready && !sweep_request && !request_sync) begin
             state      <= IDLE;
             mbist_done <= 1'b1;
             mbist_busy <= 1'b0;
-            mbist_hold <= 1'b0;
           end
         end
         default: state <= IDLE;

@@ -85,7 +85,7 @@ module tap_controller (
       ir_shift <= {tdi, ir_shift[3:1]};
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       ir <= IR_IDCODE;
     else if (state == TEST_LOGIC_RESET)
@@ -137,7 +137,9 @@ module tap_controller (
   end
 
   // mbist control and start request
-  always_ff @(posedge tck or negedge trst_n) begin
+  // these take the falling edge of tck in Update-DR, as 1149.1 asks, so that
+  // a start reaches the core even when tck stops right after that edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_ctrl    <= 1'b0;
       mbist_request <= 1'b0;
