@@ -302,7 +302,8 @@ IR     register      bits   contents
 0x0    EXTEST        1      selects BYPASS (the pad ring holds the cells)
 0x1    IDCODE        32     0x16550001
 0x2    SAMPLE        1      selects BYPASS
-0x8    MBIST_CTRL    1      bit 0 start request, cleared by Test-Logic-Reset
+0x8    MBIST_CTRL    1      bit 0 start request, captured as its current value,
+                            cleared by Test-Logic-Reset
 0x9    MBIST_STATUS  32     [0] done, [1] busy, [15:2] fail per macro,
                             [31:16] core cycles of the last run
 0xF    BYPASS        1

@@ -561,7 +561,7 @@ Reset of one domain
        MBIST controllers (a run stops, done, busy and fail bits clear)
      - in_tready and out_tvalid low, out_abort high, reg_ack only for an
        access performed before the reset
-     - config words swept to invalid (256 cycles), then in_tready and
+     - config words swept to 0 (256 cycles), then in_tready and
        flow-table accesses open, and the segmenter discards ingress beats up
        to the first in_tlast and counts a dropped buffer
    * - reg_rst_n
@@ -588,7 +588,12 @@ performs it once after the reset, on the state that the reset left. No
 commit is issued to the flow table in the cycle before the reset acts. Every
 reg_ack after core_rst_n rises belongs to an access performed after the
 reset. A pending MBIST start request survives the reset and runs once the
-sweep has ended.
+sweep has ended. A start is pending until the TAP has seen busy. With tck
+running and the core out of reset and past its sweep, that is at most 2 tck
+cycles after the falling edge of tck in its Update-DR, and a core reset after
+that stops the run for good. With tck stopped the
+request stays pending, so a core reset during that run starts it again
+after the sweep.
 
 A register reset leaves the staging, the mask, the counters and the flow
 table as they are. The core sees the request fall. An access that it has not
@@ -1037,7 +1042,7 @@ folded into the macro's sticky fail bit one cycle later. Counted from the
 cycle of the first March operation to the cycle in which the last fail bit is
 final, a run takes 2,565 core cycles for the top's macros alone and 2,567 with
 the lanes, whose own controllers take 2,565 cycles from bist_start to
-bist_done.
+bist_done at the lane's pins.
 
 A run goes through these steps:
 
@@ -1056,8 +1061,9 @@ A run goes through these steps:
    record or a descriptor without beats drops it at bist_start. The
    controller ignores core_idle for the first 8 cycles of the hold, because
    core_idle can lag a lookup that started as the hold rose.
-#. After the last operation the config words are swept to invalid. The run
-   and the sweep need core_clk only.
+#. After the last operation the config words are swept to 0. March C-
+   leaves every key and sequence word 0, so FLOW_SELECT shows FLOW_SEQ 0
+   for every flow after a run. The run and the sweep need core_clk only.
 #. in_tready and flow-table access reopen when the sweep ends, whether or
    not tck runs. Busy stays high until the core has seen the TAP's request
    fall, and MBIST_STATUS then shows done, the fail bits and the cycle
