@@ -1175,9 +1175,10 @@ their indices [7:1], so that they match the register names of the routed
 netlist. A later RTL change needs a reason from a
 report, a review or a failing test.
 
-Two changes were made after the freeze, during closure, each with its
+Two changes were made after the freeze during closure, and four after
+release 1.0 to mend defects found against this specification, each with its
 reason. After them the testbench, coverage and mutants pass at both levels
-(gso_top lines 98.2%, branches 95.9%; gso_lane 99.7%, 98.5%; mutants 29 of 30
+(gso_top lines 98.6%, branches 96.2%; gso_lane 99.7%, 98.5%; mutants 29 of 30
 and 18 of 20 at each level), with record_interval_cycles 198 and mbist_cycles
 2,567 unchanged. Equivalence is judged in each level's whole sign-off run.
 
@@ -1198,6 +1199,26 @@ and 18 of 20 at each level), with record_interval_cycles 198 and mbist_cycles
        the egress input
      - the egress derives out_tkeep from the record length, so the output
        was read by nothing at the top
+   * - reg_core keeps the acknowledge of an access performed before a core
+       reset (acknowledged, or a COMMIT whose bank write is done) until the
+       request falls, issues no commit in the cycle before the reset acts,
+       and leaves its request synchronizer out of the core reset
+     - a minimum-length core reset could cut a COMMIT's acknowledge after
+       its bank write, and the held request was then taken as a second
+       COMMIT and refused (Minimum reset lengths)
+   * - the TAP updates the IR and MBIST_CTRL on the falling edge of tck in
+       Update-IR and Update-DR
+     - IEEE 1149.1 updates there, and a start with tck stopped after the
+       falling edge in Update-DR did not run
+   * - mbist_top ends the hold at the end of the sweep and keeps busy until
+       the TAP's request falls
+     - with tck stopped after a start, in_tready stayed low until tck ran
+       again
+   * - ingress_skid marks the waiting beats of a buffer that was open at the
+       port when in_tready fell for an MBIST stop (ingress_cut), and the
+       segmenter discards a buffer that starts with a marked beat
+     - beats of the next buffer already taken at the port were sent after
+       the run instead of being discarded and counted
 
 Known weaknesses
 ----------------
@@ -1238,7 +1259,7 @@ These points are known and accepted for now.
   budgets' reference, and the lane outputs (runs/gso_top_hold_recovery.rst).
   The SRAM clocks cannot move earlier while the address setup from
   u_flow_state.sweeping stays at +28 ps at SS.
-* Six mutant survivors remain on the RTL with the two changes after the
+* Six mutant survivors remain on the RTL with the changes after the
   freeze, three at each level in sign-off's default draw. None of them
   changes what this specification defines at a port, for the reasons in the
   table. The lane unit bench (tb/unit/gso_lane_smoke_tb.sv) catches the two
