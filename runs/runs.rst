@@ -99,6 +99,12 @@ top hold tree 1      c2b33ae   clock tree       +23.4       0.0       +5.0    n/
 top hold grt 1       c2b33ae   global route     +0.1        0.0       +5.0    0         n/a        761 hold buffers (758)           gso_top_hold_recovery.rst
 top hold route 1     c2b33ae   detailed route   +11.8       n/a       -15.2   n/a       0          76:47, no violations             gso_top_hold_recovery.rst
 top hold ECO 1       c2b33ae   ECO round        n/a         n/a       n/a     n/a       417        616 cells, 348 hold buffers      gso_top_hold_recovery.rst
+lane sign-off 8      1814354   signoff run      +21.2       n/a       +4.7    n/a       0          SIGNOFF PASS, 28 checks          make_signoff_4.rst
+top tree 4           1814354   clock tree       -50.8       -4,884.5  +5.0    n/a       n/a        2,075 hold buffers               make_signoff_4.rst
+top grt 4            1814354   global route     -62.1       -12,365   +5.0    0         n/a        1,452 hold buffers               make_signoff_4.rst
+top route 4          1814354   detailed route   n/a         n/a       n/a     n/a       0          43 min, no violations            make_signoff_4.rst
+top ECO 4            1814354   ECO round        n/a         n/a       n/a     n/a       1          682 cells, 358 hold buffers      make_signoff_4.rst
+top sign-off 9       1814354   signoff run      +29.0       n/a       +4.8    n/a       1          5,085.2 um2, 32,863 cells        make_signoff_4.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
@@ -189,3 +195,8 @@ global-route parasitics, flow SDC), "top hold route 1" the ECO's reading of
 the routed, extracted base (SPEF before SDC), "top hold ECO 1" the ECO's
 changes; its route met DRT-1231 and was started again
 (runs/gso_top_hold_recovery.rst).
+
+"top tree 4" to "top sign-off 9" are make signoff 4, the mended RTL from
+synthesis on main's top flow; the tree and global-route figures are the flow
+view, whose setup includes the flow-mode input delay of core_rst_n
+(runs/make_signoff_4.rst).

@@ -16,13 +16,15 @@ this layout byte for byte from an empty build folder, and make signoff 1
 signed it off. The channel between the two buffer SRAMs (upper
 left) holds no rows.
 
-![gso_top as make signoff 2 built it](runs/gso_top_make_signoff_2.png)
+![gso_top of make signoff 4, main's mended RTL](runs/gso_top_make_signoff_4.png)
 
-The top picture is the layout of top sign-off 7 (make signoff 2, commit
-51fdb1d), drawn by scripts/layout_picture.py from its DEF (variant eco_vt)
+The top picture is the layout of make signoff 4 (commit 1814354, main's RTL
+and flow), drawn by scripts/layout_picture.py from its DEF (variant eco_vt)
 with the technology, cell, SRAM and lane LEFs; M8 and M9 are hidden. The
 four lanes sit at the corners, the keep-out is the crossed square at the top
-edge, and the six flow-state SRAMs sit in the middle column.
+edge, and the six flow-state SRAMs sit in the middle column. This layout is
+not signed off (below). Release 1.0's top is pictured in
+runs/gso_top_make_signoff_2.png.
 
 **Release 1.0 is commit 17745db.** On it, `signoff run --release` gives
 SIGNOFF PASS at both levels (lane release 2, 29 checks; top release 2, 30
@@ -66,14 +68,32 @@ committed. What stands:
 - Small margins stay listed (Moroni-GSO specification, Known weaknesses):
   top hold +2.6 ps at FF, flat hold +1.4 ps at FF.
 
-Main has moved on from release 1.0: its top flow is that of the hold and
-clock recovery (runs/gso_top_hold_recovery.rst), whose trial top is
-recorded there and has not been signed off as a release. Release 1.0 is
-built from its own commit, 17745db; the figures below are release 1.0's.
+Main has moved on from release 1.0 and is not signed off. Its RTL carries
+four mends made after the release, at the register port's handshake through
+a core reset, the TAP's Update-DR edge, the MBIST hold with tck stopped and
+the ingress cut at an MBIST stop (Moroni-GSO specification, RTL freeze), each
+with a testbench case that fails on release 1.0's RTL. Its top flow is that
+of the hold and clock recovery (runs/gso_top_hold_recovery.rst). make
+signoff 4 (runs/make_signoff_4.rst) built main's RTL from an empty build
+folder (the lane by `make lane-abstract` at 96606d2, the rest by `make
+signoff` at 1814354):
 
-signoff/pending is empty: nothing is open. The RTL is frozen at dbf1eed with
-two later changes (Moroni-GSO specification, section RTL freeze). Figures
-that rest on the typical-only SRAM models or on the lanes' abstracts are
+- The lane: SIGNOFF PASS in lane sign-off 8 (28 checks), the same figures as
+  release 1.0's lane.
+- The top (top sign-off 9): 28 checks pass, routing fails on one M2 spacing
+  marker between ct_data[404] and u_lane3 that the ECO's route left after
+  its 12 rounds. Setup +29.0 ps at SS, hold +4.8 ps at FF, 32,863 placed
+  cells, 5,085.2 um2 of cells, 172.08 mW, drop 1.518%.
+- The own checks scan-shift, fourstate (RTL and gates), mbist-sim,
+  check-targets (3 and 33), flat-timing (setup +26.7 ps at SS, hold +3.6 ps
+  at FF) and clock-check (35.2 to 36.8 ps of lane-boundary skew) pass;
+  check-power was stopped before its result and has not read these layouts.
+
+signoff/pending lists what is open: the routing marker, check-power on the
+mended layouts, and release 1.1. The figures in the table below are release
+1.0's, built from its own commit, 17745db. The testbench, coverage and
+mutant figures of main's RTL are in the table's testbench row. Figures that
+rest on the typical-only SRAM models or on the lanes' abstracts are
 estimates: the SRAM paths' timing, power and drop.
 
 ## Targets and results
@@ -82,7 +102,7 @@ estimates: the SRAM paths' timing, power and drop.
 |---|---|---|---|
 | record interval, 1,200-byte records | at most 200 cycles | 198 cycles | testbench +test=workload in lane sign-off 7 and top sign-off 8, make signoff 3 at release 1.0 (17745db); lane release 2, top release 2 |
 | March C- on all 14 macros | under 10,000 cycles | 2,567 cycles, pass per macro through the TAP; the gate-level MBIST check passes on the final top and reports a planted fault for its macro alone | testbench +test=mbist in top sign-off 8; `make mbist-sim` on the final top netlist, make signoff 3 at release 1.0 (17745db), runs/release_1_0.rst |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass at both levels (top 98.2% / 95.9%, lane 99.7% / 98.5%, mutants 96.7% at both; survivors argued in the specification), coverage in CI; make unit passes 12 of 12 unit benches | lane sign-off 7, top sign-off 8, make signoff 3 at release 1.0 (17745db); make unit at 171cbe3 |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | release 1.0: pass at both levels (top 98.2% / 95.9%, lane 99.7% / 98.5%, mutants 96.7% at both; survivors argued in the specification); main's RTL: top 98.6% / 96.2%, mutants 29 of 30 and 18 of 20, all twelve runs passing with the four new cases; coverage in CI; make unit passes 12 of 12 unit benches | lane sign-off 7, top sign-off 8, make signoff 3 at release 1.0 (17745db); main: `signoff run --only design,bench,coverage,mutants` at 1d8dad5 and top sign-off 9 (1814354); make unit at 2513426 |
 | setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack at least 0 | lane +21.2 ps (ct_ready to u_drain.ct_data[5]); top +25.9 ps | make signoff 2: lane sign-off 6, top sign-off 7 (51fdb1d); the same in lane sign-off 7, top sign-off 8 and both release runs at release 1.0 (17745db) |
 | hold at SS and FF, 8 ps | slack at least 0 | lane +4.7 ps at FF; top +2.6 ps at FF (in_tdata[77] to u_ingress.skid_data[77]) | same runs |
 | SLVT share | at most 25% a level | lane 19.0% of cells (6,943 of 36,512); top 3.9% of cells (1,411 of 35,788) | `make check-targets-lane` (3 of 3 targets) and `make check-targets-top` (33 of 33), make signoff 3 at release 1.0 (17745db) |
