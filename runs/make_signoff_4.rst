@@ -102,8 +102,12 @@ lane pins' nets near it again (branch route_repair, not on main) stopped in
 its detailed route with ``[ERROR DRT-1231] Pin
 u_egress.u_skid.entry_low\[3\]\[39\]$_DFFE_PP_/SE does not have access
 point``, the error that the ECO itself meets and answers by freeing the nets
-near that pin. The next attempt takes that answer too. The layout of this
-record is that of make signoff 4, before the hook.
+near that pin. A second version with that answer (branch route_repair,
+5f06202) ran on a copy of the ECO's results: its route stopped on the same
+pin, the nets within 1 um of it were freed, and the route started again. Its
+first pass stood at 6,871 violations at 80% when the session stopped it, so
+it has no result. The layout of this record is that of make signoff 4,
+before the hook.
 
 The picture runs/gso_top_make_signoff_4.png is this layout, drawn by
 scripts/layout_picture.py from the eco_vt DEF with M8 and M9 hidden.
