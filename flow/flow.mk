@@ -317,6 +317,29 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(LANE_VIEWS)/gso_lane.gds
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
+# Route repair after the ECO (flow/common/route_fix.tcl and route_fix.py): in
+# make signoff 4 the ECO's reroute ended its 12 rounds with one M2 spacing
+# violation, the same in its last six rounds, where ct_data[404] climbs to
+# u_lane3's pin on the last M3 track before the lane and the VIA23 at the
+# riser's foot lands 13 nm from the lane's edge (runs/make_signoff_4.rst).
+# Routing again with M2 barred around the marker, which reroutes every net
+# from its guides, left 85 violations. This stage moves such a riser to the
+# nearest free M3 track, by wire edits alone; a route with no violation is
+# copied, and a violation of any other form stops the stage.
+TOP_FIX_RESULTS = $(TOP_WORK)/results/asap7/gso_top/eco_fix
+TOP_FIX_LOGS = $(TOP_WORK)/logs/asap7/gso_top/eco_fix
+
+$(TOP_FIX_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb flow/common/route_fix.tcl flow/common/route_fix.py
+	mkdir -p $(@D)
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc $(@D)/
+	ROUTE_FIX_SOURCE_DIR=$(TOP_ECO_RESULTS) ROUTE_FIX_REPORT=$(TOP_WORK)/reports/asap7/gso_top/eco/6_eco_drc.rpt \
+	  ROUTE_FIX_SCRIPT=$(CURDIR)/flow/common/route_fix.py \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_fix run RUN_SCRIPT=$(CURDIR)/flow/common/route_fix.tcl RUN_LOG_NAME_STEM=6_route_fix >/dev/null
+	grep -h "^route fix" $(TOP_FIX_LOGS)/6_route_fix.log
+
+$(TOP_FIX_RESULTS)/6_final.odb: $(TOP_FIX_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco_fix do-6_final.sdc do-6_report
+
 # One routed round: the clock repeaters stand from the tree stage on, so the
 # base route's extraction already carries their wires. The round's full
 # reroute leaves a few pins over the slew limit and a few setup misses on
@@ -335,12 +358,12 @@ TOP_VT_HOOKS = $(addprefix $(CURDIR)/flow/gso_top/,vt_lane_clock.tcl vt_scan_hea
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/gso_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/gso_top/$(TOP_FINAL_VARIANT)
 
-$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/common/vt_swap.tcl $(TOP_VT_HOOKS) \
+$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_FIX_RESULTS)/6_final.odb flow/common/vt_swap.tcl $(TOP_VT_HOOKS) \
     flow/gso_top/lane_balance.tcl flow/common/clock_root.tcl constraints/gso_top.sdc $(TOP_TIMING_VIEWS)
 	mkdir -p $(@D)
-	cp $(TOP_ECO_RESULTS)/5_route.sdc $(@D)/5_route.sdc
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
-	ECO_SOURCE_DIR=$(TOP_ECO_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
+	cp $(TOP_FIX_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+	cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
+	ECO_SOURCE_DIR=$(TOP_FIX_RESULTS) FLOW_SDC_FILE=$(CURDIR)/constraints/gso_top.sdc \
 	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SWAP_LIMIT=200 \
 	  ECO_VT_HOOKS="$(TOP_VT_HOOKS)" \
 	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl \
