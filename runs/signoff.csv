@@ -19,16 +19,16 @@ gso_top,bench_mbist_cycles,2567
 gso_top,bench_mbist_from_ns,4029
 gso_top,bench_mbist_to_ns,6596
 gso_top,bench_record_interval_cycles,198
-gso_top,cell_area_um2,5270.38
+gso_top,cell_area_um2,5085.15
 gso_top,core_area_um2,91217.1
 gso_top,die_area_um2,92553.8
-gso_top,excepted_endpoints,5165
+gso_top,excepted_endpoints,5941
 gso_top,exceptions,21
-gso_top,hold_slack_ns,0.002592
+gso_top,hold_slack_ns,0.004765
 gso_top,max_delays_ns,1
 gso_top,period_ns,1
-gso_top,power_mw,172.175
-gso_top,setup_slack_ns,0.025934
-gso_top,synth_cells,26439
-gso_top,timed_endpoints,72127
-gso_top,wire_length_um,525525
+gso_top,power_mw,172.078
+gso_top,setup_slack_ns,0.028992
+gso_top,synth_cells,26634
+gso_top,timed_endpoints,72163
+gso_top,wire_length_um,537274
