@@ -477,8 +477,9 @@ Findings of closure
        at FF, top partial s-o 5).
      - sign-off's clocks and slack checks (trial/base_clocks, top sign-off
        runs 2 to 4, top partial s-o 5)
-     - fixed in the ECO on the signed top; fixed at the source in main's
-       flow, not yet on a signed layout
+     - fixed at the source in the flow since 422f13b, which built the
+       signed tops of release 1.0 (top sign-off 7) and 1.0.1 (top sign-off
+       10)
    * - C16
      - The tree stage marks the lanes' clock delay buffers do-not-touch
        before its global_connect, which skips such cells (ODB-0383): 24

@@ -7,9 +7,10 @@ one for each 50 GbE port. The block is fed from bumps directly, uses every
 metal layer up to M9 and leaves no routing resource over its area to the
 chip. Coordinates are in um from the block's lower-left corner, north up.
 
-Measured figures come from release 1.0 (commit 17745db): the layouts that
-make signoff 2 built, signed by make signoff 3 and by both release runs
-(runs/release_1_0.rst), unless a row says otherwise. The LEF abstract of
+Measured figures come from release 1.0.1 (commit 47834ef): the lane of
+release 1.0 and the top that make signoff 4 built from the mended RTL, with
+the route repair of make signoff 5, signed by make signoff 5 and by both
+release runs (runs/make_signoff_5.rst), unless a row says otherwise. The LEF abstract of
 the final layout is the reference for every coordinate.
 
 Outline
@@ -242,23 +243,23 @@ the chip's and is not part of these shares.
      - value
      - run
    * - workload power, gso_top with its lanes
-     - 172.3 mW
-     - top sign-off 6
+     - 172.1 mW
+     - top sign-off 10
    * - workload power, one gso_lane
      - 28.0 mW
-     - lane sign-off 5
+     - lane sign-off 9
    * - MBIST power
-     - 145.4 mW top, 20.6 mW lane, below the workload at both levels
-     - MBIST power runs on the layouts of those runs (make check-power)
+     - 144.9 mW top, 20.6 mW lane, below the workload at both levels
+     - MBIST power runs on the same layouts (make check-power)
    * - top drop at workload power
      - VDD 1.52%, VSS 1.49%
-     - top sign-off 6
+     - top sign-off 10
    * - lane drop at workload power
      - VDD 0.240%, VSS 0.281%
-     - lane sign-off 5
+     - lane sign-off 9
    * - drops at 1.25 times the greater power
-     - top 1.896% (share 2.5%), both levels 2.247% (at most 3%)
-     - make check-power on those runs
+     - top 1.897% (share 2.5%), both levels 2.248% (at most 3%)
+     - make check-power in make signoff 5
 
 At 0.7 V the workload draws about 250 mA, which is about 12 mA for each VDD
 bump. Every figure in the table is an estimate, because the SRAMs' power is
@@ -280,8 +281,8 @@ Clocks
    * - core_clk
      - 1.0 GHz
      - 100 MHz
-     - 338 to 502 ps
-     - 232 to 361 ps
+     - 347 to 494 ps
+     - 238 to 361 ps
    * - reg_clk
      - 200 MHz
      - 100 MHz
@@ -290,36 +291,44 @@ Clocks
    * - tck
      - 50 MHz
      - 50 MHz
-     - 111 to 122 ps
-     - 80 to 89 ps
+     - 113 to 120 ps rising, 134 to 143 ps falling
+     - 82 to 87 ps rising, 94 to 99 ps falling
 
-The insertion delays are the shortest and longest clock tree paths in the
-Liberty views that ``make handoff`` wrote in make signoff 1 from the
-layout of top sign-off 6, one corner a session. The three clocks are asynchronous to each
-other in functional use, and the block synchronizes every crossing.
+The insertion delays are the shortest and longest clock tree paths, from a
+rising edge at the pin, in the Liberty views that ``make handoff`` wrote in
+make signoff 5 from the layout of top sign-off 10, one corner a session.
+For tck the second range is that of the registers clocked on its falling
+edge (the TAP's instruction register, MBIST_CTRL and its start request,
+tdo and tdo_en), from a falling edge at the pin. The three clocks are
+asynchronous to each other in functional use, and the block synchronizes
+every crossing.
 Uncertainty is 30 ps for setup and 8 ps for hold on every clock.
 
 In shift and capture the tester drives core_clk and reg_clk from one 100 MHz
 edge. In capture it must pulse the two clocks in separate cycles, because
-their trees differ by about 300 ps and the paths between them have no hold
-check in that mode.
+their trees differ by about 370 ps at the slow corner (mean register
+arrivals of 441.8 and 74.0 ps in make flat-timing) and the paths between
+them have no hold check in that mode.
 
 The lanes are clocked early. The top's tree reaches each lane's core_clk pin
 ahead of the mean arrival at the top's registers by the lane's insertion
 delay, taken as the mean register latency that the lane's views record at
 each corner (206.9 ps at the slow corner and 138.3 ps at the fast corner;
-make flat-timing reads 206.6 to 216.1 ps and 133.8 to 136.5 ps for the four
+make flat-timing reads 206.5 to 207.4 ps and 133.7 to 133.9 ps for the four
 lanes of the final top). Each lane is fed from the clock port apart from
-the register tree, and buffers at its pin set its arrival at every corner. Lane and top registers are then clocked together,
-which keeps hold at the lane boundary from needing thousands of delay cells.
-The balance is not exact. On the final top (make flat-timing in make
-signoff 1) the lanes' registers are 12.3 to 17.4 ps late against the top's
-mean at the slow corner and 6.2 ps early to 1.3 ps late at the fast corner.
-Flat setup and hold meet in every mode at both corners, but at the slow
-corner the port registers inside lanes 0 and 2 sit 51.6 and 52.7 ps after
-the mean of the top registers that face them, against the 50 ps
-port-register skew, and make clock-check fails (Moroni-GSO design review,
-C24).
+the register tree, and buffers at its pin set its arrival at every corner.
+Lane and top registers are then clocked together, which keeps hold at the
+lane boundary from needing thousands of delay cells. The balance is not
+exact. On the final top (make flat-timing in make signoff 5) the mean
+arrival at the top's core_clk registers is 441.8 ps at the slow corner and
+291.1 ps at the fast corner; the lanes' registers are 3.8 to 4.9 ps late
+against it at the slow corner and 7.8 ps early to 3.5 ps late at the fast
+corner. Flat setup and hold meet in every mode at both corners (setup
++26.7 ps at the slow corner, hold +3.6 ps at the fast corner). The port
+registers inside the lanes sit 35.2 to 36.8 ps from the mean of the top
+registers that face them at the slow corner and 21.5 to 28.1 ps at the fast
+corner, against the 50 ps port-register skew, and make clock-check
+passes.
 
 The clock pins of the six SRAMs at the top stay on the tree builder's own
 tree (flow/gso_top/clock_prepare.tcl takes only the lanes' clock pins off
@@ -457,23 +466,22 @@ the TAP and of the two reset synchronizers are on no chain. The stitching
 places a buffer (BUFx2) at each of the 128 scan pins after global placement,
 so that the routed scan nets are repaired with the rest.
 
-.. list-table:: Scan chains on the previous layouts
+.. list-table:: Scan chains of the final top (make scan-shift-top in make signoff 5)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
+   * - scan flops
+     - 21,731, of which 3,791 in each lane
    * - flops a chain
-     - 341 to 343 (a top segment of 102 or 103, a lane chain of 239 or 240)
+     - 338 to 340, a lane chain of 236 or 237 among them
    * - lockup latches
      - 130, two on each chain and one more on chains 32 and 48
    * - shift cycles for one pattern
-     - 750 at 100 MHz
+     - 744 at 100 MHz
    * - scan shift simulation
-     - 64 of 64 chains pass (runs/scan_results.rst)
-
-The chain figures of the rebuilt layouts are to be measured, and the lane's
-flops fell from 3,838 to 3,791 with the RTL changes of closure.
+     - 64 of 64 chains pass
 
 The TAP joins the chip's JTAG chain. It has a 4-bit IR, captured as 0001
 and reset to IDCODE. EXTEST and SAMPLE/PRELOAD select BYPASS, because the
@@ -535,12 +543,9 @@ A passing block reads 0x0a070001, that is done, no fail bit and 2,567
 cycles, against 10,000 allowed. The fail bits and the cycle count read 0
 unless done reads 1. The MBIST check on the gate-level netlists (make
 mbist-sim, scripts/mbist_sim.py) runs this procedure through the TAP. On the
-previous layouts it read 0x0a070001 with done 2,960 ns after the start's
-Update-DR, and a stuck bit planted in lane 2 buffer B or in key bank 1 was
-reported for that macro alone (runs/mbist_results.rst). On release 1.0's
-final netlists, in make signoff 3, it passed for all 14 macros in 2,567
-cycles and reported the planted fault for its macro alone
-(runs/release_1_0.rst).
+final netlists, in make signoff 5, it passed for all 14 macros in 2,567
+cycles and reported a stuck bit planted in lane 2 buffer B for that macro
+alone (runs/make_signoff_5.rst).
 
 Views
 -----
@@ -587,9 +592,9 @@ Each level has one SPEF, the flow's final extraction, which goes with the
 slow, fast and typical Liberty alike. The kit has one extraction model
 (rcx_patterns.rules, one process corner), so there is nothing to extract
 per corner. Sign-off extracts each level again after setting the via
-resistances. On the release 1.0 layouts its SS file is the flow's file byte
-for byte apart from the date line, 37,186 nets at the top and 36,957 in the
-lane, because the flow's layer setup (the kit's setRC.tcl) already gives V1
+resistances. On the final layouts its SS, TT and FF files are the flow's
+file byte for byte apart from the date line, 34,374 nets at the top and
+36,957 in the lane, because the flow's layer setup (the kit's setRC.tcl) already gives V1
 to V8 the same resistances (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2
 on V6 and V7, 6.3 on V8). The one value that differs is V9, 6.3 ohm in
 sign-off and none in the flow, and no signal net reaches it.
@@ -604,16 +609,16 @@ sign-off and none in the flow, and no signal net reaches it.
      - resistance
    * - gso_top
      - out_tready
-     - 0.427 fF
-     - 138.5 ohm
+     - 5.826 fF
+     - 1,100.6 ohm
    * - gso_top
      - core_clk
-     - 12.817 fF
-     - 2,199.8 ohm
+     - 13.469 fF
+     - 2,177.9 ohm
    * - gso_top
-     - pt_east_keep[5], the largest
-     - 56.479 fF
-     - 4,532.7 ohm
+     - pt_east_keep[13], the largest
+     - 58.254 fF
+     - 4,701.2 ohm
    * - gso_lane
      - core_clk
      - 9.571 fF
@@ -645,9 +650,9 @@ written from one session that holds the SS and FF corners, so that register
 is the one that stays nearest the mean at both. Sign-off times one corner a
 session and takes the register nearest the mean at that corner, so a worst
 path through a port can read a fraction of a picosecond differently (table
-below). A file written from the SS corner alone gave sign-off's SS figures
-exactly, but it read the top's hold at FF as 4.58 ps against sign-off's
-2.59 ps. Each SRAM derate appears twice, once for the copy of the SRAM
+below). On release 1.0's top, a file written from the SS corner alone gave
+sign-off's SS figures exactly, but it read the top's hold at FF as 4.58 ps
+against sign-off's 2.59 ps. Each SRAM derate appears twice, once for the copy of the SRAM
 Liberty read for each corner.
 
 Sign-off also times recovery and removal and clock-gating checks, which are
@@ -662,10 +667,10 @@ the registers behind the gate are unclocked.
 and SPEF, one corner a session (scripts/check_sdc.tcl). It fails when a
 command in the file gives any message, such as an error or an object that
 matches nothing, or when the worst setup or hold slack differs from the
-writing session's by more than 1 ps. The read-back figures on the release
-1.0 layouts are below, in ps, against sign-off's runs lane release 2 and
-top release 2. The func and mbist modes give the same figures, as do shift
-and capture.
+writing session's by more than 1 ps. The read-back figures on the final
+layouts (make handoff in make signoff 5) are below, in ps, against
+sign-off's runs lane release 2 (the same lane) and top sign-off 10. The
+func and mbist modes give the same figures, as do shift and capture.
 
 .. list-table:: Worst slack read back from the hand-off SDC
    :header-rows: 1
@@ -737,60 +742,61 @@ and capture.
    * - gso_top
      - func
      - SS
-     - 26.43
-     - 7.79
-     - 25.93
-     - 7.46
+     - 29.66
+     - 11.32
+     - 28.99
+     - 10.96
    * - gso_top
      - func
      - FF
-     - 219.22
-     - 3.28
-     - 218.90
-     - 2.59
+     - 254.28
+     - 4.82
+     - 254.28
+     - 4.77
    * - gso_top
      - shift
      - SS
-     - 510.92
-     - 7.79
-     - 510.92
-     - 7.46
+     - 430.92
+     - 11.32
+     - 430.92
+     - 10.96
    * - gso_top
      - shift
      - FF
-     - 638.12
-     - 3.28
-     - 638.12
-     - 2.59
+     - 579.53
+     - 4.82
+     - 579.53
+     - 4.77
    * - gso_top
      - capture
      - SS
-     - 510.92
-     - 7.79
-     - 510.92
-     - 7.46
+     - 430.92
+     - 11.32
+     - 430.92
+     - 10.96
    * - gso_top
      - capture
      - FF
-     - 638.12
-     - 3.28
-     - 638.12
-     - 2.59
+     - 579.53
+     - 4.82
+     - 579.53
+     - 4.77
    * - gso_top
      - mbist
      - SS
-     - 26.43
-     - 7.79
-     - 25.93
-     - 7.46
+     - 29.66
+     - 11.32
+     - 28.99
+     - 10.96
    * - gso_top
      - mbist
      - FF
-     - 219.22
-     - 3.28
-     - 218.90
-     - 2.59
+     - 254.28
+     - 4.82
+     - 254.28
+     - 4.77
 
-The largest difference from sign-off is the top's hold at FF, 0.69 ps
-above sign-off's, because the top's worst hold path at FF starts at an
-input port. The typical corner is not read back.
+The largest difference from sign-off is the top's setup at SS in func and
+mbist, 0.67 ps above sign-off's, because that worst path starts at an input
+port (out_tready), whose budget counts from the reference register. The
+typical corner is not read back.

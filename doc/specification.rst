@@ -1244,16 +1244,17 @@ These points are known and accepted for now.
   descriptor copies, the 384-bit staging, and the egress scoreboard and
   realignment. No function was padded or cut, and GHASH_DIGIT_BITS cannot
   close the gap.
-* The final margins are small: the top's hold is +2.6 ps at FF (in_tdata[77]
-  into the ingress skid buffer, top sign-off 7), and flat timing's hold
-  +1.4 ps at FF; setup is +25.9 ps at SS at the top and +21.2 ps in the
-  lane (make signoff 2). The lane clock trim of the threshold-flavor stage
+* The final margins are small: the top's hold is +4.8 ps at FF (scan_in[49]
+  into u_flow_state.mbist_rdata_key1[26], top sign-off 10), and flat
+  timing's hold +3.6 ps at FF; setup is +29.0 ps at SS at the top and
+  +21.2 ps in the lane (make signoff 5, release 1.0.1). The lane clock trim of the threshold-flavor stage
   has no knob on lane 2, whose chain came out all SLVT; it needed none
   (31.3 ps of lane-boundary skew against 50). A make signoff of both
   levels from an empty build folder took 3 h 36 min on 15 cores (f49a821,
   release 1.0's flow).
-* Release 1.0's top holds 6,879 hold buffers, a fifth of its placed cells.
-  Most serve scan links between flops on different clock leaves (4,123),
+* Release 1.0.1's top holds 3,885 hold buffers (runs/make_signoff_4.rst),
+  release 1.0's 6,879, a fifth of its placed cells. In release 1.0 most
+  served scan links between flops on different clock leaves (4,123),
   the SRAMs' 50 ps write-data hold (1,100), stage3_key behind a late branch
   of its gated clock, the ingress registers clocked 36 ps after the port
   budgets' reference, and the lane outputs (runs/gso_top_hold_recovery.rst).

@@ -109,5 +109,12 @@ first pass stood at 6,871 violations at 80% when the session stopped it, so
 it has no result. The layout of this record is that of make signoff 4,
 before the hook.
 
+The route repair stage of commit 7e7ad65 moved the net's riser by a wire
+edit, and make signoff 5 and the release runs of release 1.0.1 signed the
+result (runs/make_signoff_5.rst).
+
 The picture runs/gso_top_make_signoff_4.png is this layout, drawn by
-scripts/layout_picture.py from the eco_vt DEF with M8 and M9 hidden.
+scripts/layout_picture.py from the eco_vt DEF with M8 and M9 hidden. The
+lanes are drawn as empty boxes, as KLayout draws a macro whose LEF it did not
+find; a lane LEF given on a relative path gave the same picture in make
+signoff 5, since KLayout looks for it beside the DEF.

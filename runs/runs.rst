@@ -102,9 +102,14 @@ top hold ECO 1       c2b33ae   ECO round        n/a         n/a       n/a     n/
 lane sign-off 8      1814354   signoff run      +21.2       n/a       +4.7    n/a       0          SIGNOFF PASS, 28 checks          make_signoff_4.rst
 top tree 4           1814354   clock tree       -50.8       -4,884.5  +5.0    n/a       n/a        2,075 hold buffers               make_signoff_4.rst
 top grt 4            1814354   global route     -62.1       -12,365   +5.0    0         n/a        1,452 hold buffers               make_signoff_4.rst
-top route 4          1814354   detailed route   n/a         n/a       n/a     n/a       0          43 min, no violations            make_signoff_4.rst
-top ECO 4            1814354   ECO round        n/a         n/a       n/a     n/a       1          682 cells, 358 hold buffers      make_signoff_4.rst
+top route 7          1814354   detailed route   n/a         n/a       n/a     n/a       0          43 min, no violations            make_signoff_4.rst
+top ECO 11           1814354   ECO round        n/a         n/a       n/a     n/a       1          682 cells, 358 hold buffers      make_signoff_4.rst
 top sign-off 9       1814354   signoff run      +29.0       n/a       +4.8    n/a       1          5,085.2 um2, 32,863 cells        make_signoff_4.rst
+top route fix 1      7e7ad65   route repair     n/a         n/a       n/a     n/a       0          1 net's M3 riser moved           make_signoff_5.rst
+lane sign-off 9      7e7ad65   signoff run      +21.2       n/a       +4.7    n/a       0          SIGNOFF PASS, 28 checks          make_signoff_5.rst
+top sign-off 10      7e7ad65   signoff run      +29.0       n/a       +4.8    n/a       0          28 passed, stale pending row     make_signoff_5.rst
+lane release 3       47834ef   signoff run      +21.2       n/a       +4.7    n/a       0          --release: SIGNOFF PASS, 29      make_signoff_5.rst
+top release 3        47834ef   signoff run      +29.0       n/a       +4.8    n/a       0          --release: SIGNOFF PASS, 30      make_signoff_5.rst
 ===================  ========  ===============  ==========  ========  ======  ========  =========  ===============================  ===================================
 
 A commit marked * is that of the RTL; the flow scripts of those runs were
@@ -200,3 +205,9 @@ changes; its route met DRT-1231 and was started again
 synthesis on main's top flow; the tree and global-route figures are the flow
 view, whose setup includes the flow-mode input delay of core_rst_n
 (runs/make_signoff_4.rst).
+
+"top route fix 1" to "top release 3" are release 1.0.1: the route repair
+stage on make signoff 4's ECO round (its DRC count is that of top sign-off
+10's routing check), make signoff 5's two sign-off runs, whose top run failed
+only on the pending row of the repaired marker, and the release runs of
+commit 47834ef, which empties the pending list (runs/make_signoff_5.rst).

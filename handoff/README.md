@@ -9,7 +9,7 @@ origin.
 | file | layout | commit |
 |---|---|---|
 | gso_lane_pins.csv | lane ECO 3, signed in lane sign-off 4 and lane sign-off 5 | 19da3f9 |
-| gso_top_pins.csv | the top after its ECO round and threshold-flavor stage, signed in top sign-off 6 (make signoff 1) and top sign-off 7 (make signoff 2) | 84a0536 |
+| gso_top_pins.csv | the top after its ECO round and threshold-flavor stage, signed in top sign-off 6 (make signoff 1) and top sign-off 7 (make signoff 2); the same pin order in top sign-off 10 (make signoff 5, release 1.0.1) | 84a0536 |
 
 Both files were first written at the commits of earlier layouts (the top's
 at 943adfd, from the third ECO round of an older flow, with make told (-o)
@@ -20,6 +20,9 @@ the committed files (523 pins at the top, 705 at the lane).
 make signoff 2 (commit 51fdb1d, the top rebuilt from synthesis on a new
 flow, no make -o) wrote the top's pin order again, and it too is byte for
 byte the committed file; the lane's layout and hand-off were unchanged.
+make signoff 5 (release 1.0.1, the mended top built from synthesis in make
+signoff 4 and repaired after its ECO) wrote both pin orders again, byte for
+byte the committed files.
 
 `make handoff` also writes, in build/handoff/NAME, one SPEF for each level
 (NAME.spef), the flow's final extraction and the same extraction as
